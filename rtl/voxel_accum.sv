@@ -202,9 +202,12 @@ module voxel_accum
     end
   end
 
+  // one enable a lane, so that the netlist holds no variable part-select
   always_ff @(posedge clk) begin
-    if (stage_3.valid) begin
-      new_word[32*stage_3.lane +: 32] <= result;
+    for (int l = 0; l < 4; l++) begin
+      if (stage_3.valid && stage_3.lane == 2'(l)) begin
+        new_word[32*l +: 32] <= result;
+      end
     end
   end
 
