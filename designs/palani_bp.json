@@ -75,6 +75,7 @@
       "+test=passes",
       "+test=edges",
       "+test=backpressure",
+      "+test=lockstep",
       "+test=ring",
       "+test=core_reset",
       "+test=ring_reset",

@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 mkdir -p "$build"
 
 runs=(
@@ -11,6 +11,7 @@ runs=(
   "+test=passes"
   "+test=edges"
   "+test=backpressure"
+  "+test=lockstep"
   "+test=ring"
   "+test=core_reset"
   "+test=ring_reset"

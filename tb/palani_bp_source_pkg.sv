@@ -372,6 +372,16 @@ package palani_bp_source_pkg;
       end
     endfunction
 
+    // every sample independent of its neighbours and a different gating weight in every engine, so that a
+    // contribution summed one voxel early or late changes the sum
+    function void lockstep_scene(int slot, int t);
+      realistic_scene(slot, t, 16'h2000, 16'h7000);
+      for (int engine = 0; engine < 4; engine++) begin
+        hashed_window(engine, uniform(100, 100000), 12000);
+        pass_view[engine][384 +: 16] = 16'(16'h1800 + engine * 16'h1700);
+      end
+    endfunction
+
     function void hashed_window(int engine, int salt, int magnitude);
       for (int r = 0; r < 16; r++) begin
         for (int c = 0; c < 128; c++) begin
@@ -549,6 +559,17 @@ package palani_bp_source_pkg;
       end
       hashed_window(2, 31 + pass, 5000);
       hashed_window(3, 33 + pass, 100);
+    endfunction
+
+    // both engines clamp, in opposite directions, so that the sum stays small
+    function void clamp_scene();
+      saturation_scene(0);
+      for (int r = 0; r < 16; r++) begin
+        for (int c = 0; c < 128; c++) begin
+          pass_window[0][r][c] = 16'sh7fff;
+          pass_window[1][r][c] = -16'sh8000;
+        end
+      end
     endfunction
 
     function void send_view_bad_last(int engine, view_t view, int last_beat);

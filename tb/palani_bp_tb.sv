@@ -56,7 +56,6 @@ module palani_bp_tb;
   string test_name = "workload";
   int error_count = 0;
   bit framing_expected = 1'b0;
-  bit framing_known = 1'b1;
   real core_period = 0.9375;
   real watchdog_ns = 60000.0;
   longint core_cycle = 0;
@@ -96,38 +95,39 @@ module palani_bp_tb;
     return low + int'(timing_state % longint'(high - low + 1));
   endfunction
 
-  // reset history for the port checks
+  // the synchronizer puts the logic in reset two edges after the port, so an output sampled at an edge
+  // is judged by the reset port as it was sampled two edges before
   logic [1:0] core_reset_history = 2'b11;
   logic core_armed = 1'b0;
+  logic [1:0] ring_reset_history = 2'b11;
   logic ring_armed = 1'b0;
-  logic [1:0] ring_edges = 2'b00;
 
   always @(posedge clk_core) begin
     core_cycle <= core_cycle + 1;
     core_reset_history <= {core_reset_history[0], rst_core_n === 1'b1};
-    if (rst_core_n === 1'b0) begin
+    if (!core_reset_history[1]) begin
       core_armed <= 1'b1;
     end
   end
 
   always @(posedge clk_ring) begin
     ring_cycle <= ring_cycle + 1;
-    if (ring_edges != 2'b11) begin
-      ring_edges <= ring_edges + 2'b01;
-    end else begin
+    ring_reset_history <= {ring_reset_history[0], rst_ring_n === 1'b1};
+    if (!ring_reset_history[1]) begin
       ring_armed <= 1'b1;
     end
   end
 
   // port checks
   core_reset_quiet: assert property (@(posedge clk_core)
-    core_armed && core_reset_history != 2'b11 |-> load_ready === 1'b0 && vox_valid === 1'b0)
+    !core_reset_history[1] |-> load_ready === 1'b0 && vox_valid === 1'b0)
     else fail($sformatf("load_ready %b vox_valid %b in a core reset (reset history %b)", $sampled(load_ready),
                         $sampled(vox_valid), $sampled(core_reset_history)));
 
   core_outputs_known: assert property (@(posedge clk_core)
-    core_armed |-> !$isunknown(load_ready) && !$isunknown(vox_valid))
-    else fail($sformatf("load_ready %b vox_valid %b", $sampled(load_ready), $sampled(vox_valid)));
+    core_armed || !core_reset_history[1] |-> !$isunknown({load_ready, vox_valid, vox_last, scan_out}))
+    else fail($sformatf("load_ready %b vox_valid %b vox_last %b scan_out %b", $sampled(load_ready),
+                        $sampled(vox_valid), $sampled(vox_last), $sampled(scan_out)));
 
   voxel_beat_known: assert property (@(posedge clk_core)
     core_armed && vox_valid === 1'b1 |-> !$isunknown(vox_last) && !$isunknown(vox_data))
@@ -138,7 +138,7 @@ module palani_bp_tb;
     else fail("voxel beat changed before it was accepted");
 
   ring_valid_known: assert property (@(posedge clk_ring)
-    ring_armed |-> !$isunknown(ring_out_valid))
+    ring_armed || !ring_reset_history[1] |-> !$isunknown(ring_out_valid))
     else fail("ring_out_valid unknown");
 
   ring_byte_known: assert property (@(posedge clk_ring)
@@ -152,8 +152,13 @@ module palani_bp_tb;
   bit load_pause = 1'b0;
   bit load_fire = 1'b0;
 
+  longint load_accept_cycle = 0;
+
   always @(posedge clk_core) begin
     load_fire = (load_valid === 1'b1) && (load_ready === 1'b1);
+    if (load_fire) begin
+      load_accept_cycle = core_cycle;
+    end
   end
 
   always @(negedge clk_core) begin
@@ -178,11 +183,14 @@ module palani_bp_tb;
 
   // voxel stream sink
   int ready_mode = 0;
+  bit ready_hold = 1'b0;
   int ready_low_left = 0;
   int ready_high_left = 0;
 
   always @(negedge clk_core) begin
-    if (ready_mode == 0) begin
+    if (ready_hold) begin
+      vox_ready = 1'b0;
+    end else if (ready_mode == 0) begin
       vox_ready = 1'b1;
     end else if (ready_low_left > 0) begin
       vox_ready = 1'b0;
@@ -214,23 +222,31 @@ module palani_bp_tb;
   // voxel stream checks
   int tiles_received = 0;
   int cut_beats = -1;
+  bit core_reset_acting = 1'b0;
+  bit core_reset_acted = 1'b0;
   longint tile_done_cycle [$];
+  longint tile_first_cycle [$];
   real tile_done_time [$];
 
   always @(posedge clk_core) begin
     if (core_armed && vox_valid === 1'b1 && vox_ready === 1'b1) begin
+      if (source.beat_index == 0) begin
+        tile_first_cycle.push_back(core_cycle);
+      end
       if (source.check_beat(vox_data, vox_last)) begin
         tiles_received++;
         tile_done_cycle.push_back(core_cycle);
         tile_done_time.push_back($realtime);
       end
     end
-    if (rst_core_n === 1'b0 && core_reset_history[0] === 1'b1) begin
+    core_reset_acting = !core_reset_history[1];
+    if (core_reset_acting && !core_reset_acted) begin
       cut_beats = source.drop_tiles();
       if (cut_beats != 0) begin
         note($sformatf("core reset cut a tile after %0d beats", cut_beats));
       end
     end
+    core_reset_acted = core_reset_acting;
     while (source.problems.size() > 0) begin
       fail(source.problems.pop_front());
     end
@@ -323,7 +339,6 @@ module palani_bp_tb;
   end
 
   function automatic logic [127:0] ring_request(int hop, bit write, bit done, int index, logic [31:0] data);
-    /*verilator no_inline_task*/
     logic [127:0] bytes;
     bytes = '0;
     bytes[7:0] = 8'(hop);
@@ -334,7 +349,6 @@ module palani_bp_tb;
 
   // what one node in front of the bench returns
   function automatic logic [127:0] ring_forwarded(logic [127:0] bytes, int length, bit decoding, logic [31:0] value);
-    /*verilator no_inline_task*/
     logic [127:0] result;
     result = bytes;
     result[7:0] = bytes[7:0] - 8'd1;
@@ -460,26 +474,17 @@ module palani_bp_tb;
   endtask
 
   function automatic logic [31:0] saturated_count(longint count);
-    /*verilator no_inline_task*/
     return (count > 64'sd4294967295) ? 32'hffff_ffff : 32'(count);
   endfunction
 
   // core status reaches the ring domain within a round trip of the crossing
   task automatic check_core_registers(string when);
     logic [31:0] expected;
-    logic [31:0] mask;
     wait_ring_cycles(30);
     ring_expect(REG_TILES_DONE, tiles_received, '1, {when, ", tiles done"});
     ring_expect(REG_OUTSIDE_COUNT, saturated_count(source.expected_outside), '1, {when, ", outside count"});
-    expected = {28'd0, 1'b1, 1'b0, framing_expected, 1'b0};
-    mask = framing_known ? 32'hb : 32'h9;
-    if (source.accumulator_saturated) begin
-      expected[2] = 1'b1;
-      mask[2] = 1'b1;
-    end else if (!source.engine_saturated) begin
-      mask[2] = 1'b1;
-    end
-    ring_expect(REG_STATUS, expected, mask, {when, ", status"});
+    expected = {28'd0, 1'b1, source.accumulator_saturated, framing_expected, 1'b0};
+    ring_expect(REG_STATUS, expected, 32'hf, {when, ", status"});
   endtask
 
   // figures
@@ -503,6 +508,12 @@ module palani_bp_tb;
     end
     if (rate * ENGINE_CYCLES_PER_VOXEL / 4.0 < 0.95) begin
       fail($sformatf("engine occupancy %0.4f is below 0.95", rate * ENGINE_CYCLES_PER_VOXEL / 4.0));
+    end
+
+    // a source that keeps a pass ahead and a sink that is always ready never stall the engines
+    if (cycles != longint'(updates) * ENGINE_CYCLES_PER_VOXEL / 4) begin
+      fail($sformatf("%0d cycles for %0.0f updates: the engines stalled for %0d cycles", cycles, updates,
+                     cycles - longint'(updates) * ENGINE_CYCLES_PER_VOXEL / 4));
     end
   endtask
 
@@ -569,6 +580,17 @@ module palani_bp_tb;
     wait_all_tiles();
     check_core_registers("depth exponents");
 
+    // the engines' own clamp is not reported
+    source.engine_saturated = 1'b0;
+    source.send_tile(0, 0, 0, 1, 2, 0);
+    source.clamp_scene();
+    source.send_pass(0, 300);
+    wait_all_tiles();
+    if (!source.engine_saturated || source.accumulator_saturated) begin
+      fail("the clamp tile did not clamp in the engines alone");
+    end
+    check_core_registers("engine clamp");
+
     source.send_tile(0, 0, 0, 2, 2, 0);
     source.saturation_scene(0);
     source.send_pass(0, 300);
@@ -584,7 +606,6 @@ module palani_bp_tb;
     ring_write(REG_CONFIG, 32'h0000_0f03);
     wait_ring_cycles(30);
     source.accumulator_saturated = 1'b0;
-    source.engine_saturated = 1'b0;
     source.send_realistic_tile(-8, -8, 0, 1, 3, 15, 1, 1'b1);
     wait_all_tiles();
     check_core_registers("out_shift 15 and clear_status");
@@ -603,6 +624,48 @@ module palani_bp_tb;
     check_core_registers("backpressure");
   endtask
 
+  // short enough for a four-state run from power-up
+  task automatic run_power_up();
+    ring_write(REG_CONFIG, 32'h0000_0201);
+    wait_ring_cycles(30);
+    source.send_realistic_tile(-8, -8, 0, 1, 1, 2, 0, 1'b1);
+    wait_all_tiles();
+    check_core_registers("after power-up");
+  endtask
+
+  task automatic run_lockstep();
+    longint delay;
+    int t;
+    ring_write(REG_CONFIG, 32'h0000_0001);
+    wait_ring_cycles(30);
+
+    // a one-pass tile on an idle block, from its last load beat to its first voxel beat
+    source.send_tile(-16, -8, 0, 1, 1, 0);
+    source.send_cardiac_ctrl(0);
+    source.lockstep_scene(0, 128);
+    source.send_pass(0, 128);
+    wait_all_tiles();
+    delay = tile_first_cycle[tile_first_cycle.size() - 1] - load_accept_cycle;
+    $display("FIGURE first_voxel_cycles %0d", delay);
+
+    // passes back to back and a tile right behind them, with the voxel stream held back at random
+    ready_mode = 1;
+    source.send_tile(8, -8, -1, 3, 0, 0);
+    source.send_cardiac_ctrl(1);
+    for (int pass = 0; pass < 3; pass++) begin
+      t = uniform(0, 256);
+      source.lockstep_scene(1, t);
+      source.send_pass(1, t);
+    end
+    source.send_tile(-8, 8, 1, 1, 2, 0);
+    t = uniform(0, 256);
+    source.lockstep_scene(1, t);
+    source.send_pass(1, t);
+    wait_all_tiles();
+    ready_mode = 0;
+    check_core_registers("lockstep");
+  endtask
+
   task automatic run_ring();
     logic [31:0] value;
     logic [31:0] frames_before;
@@ -617,11 +680,11 @@ module palani_bp_tb;
 
     // defaults
     ring_read(REG_RING_FRAMES, frames_before);
-    if (frames_before > 1) begin
+    if (frames_before != 0) begin
       fail($sformatf("first frame after reset reads RING_FRAMES %0d", frames_before));
     end
     ring_expect(REG_ID, ID_VALUE, '1, "ID");
-    ring_expect(REG_CONFIG, CONFIG_DEFAULT, 32'hf03, "CONFIG default");
+    ring_expect(REG_CONFIG, CONFIG_DEFAULT, '1, "CONFIG default");
     ring_expect(REG_SCRATCH, '0, '1, "SCRATCH default");
     ring_expect(REG_RING_ERRORS, '0, '1, "RING_ERRORS default");
     check_core_registers("after reset");
@@ -634,9 +697,9 @@ module palani_bp_tb;
     ring_write(REG_SCRATCH, 32'ha5c3_0f96);
     ring_expect(REG_SCRATCH, 32'ha5c3_0f96, '1, "SCRATCH");
     ring_write(REG_CONFIG, 32'hffff_f0fd);
-    ring_expect(REG_CONFIG, 32'h0000_0001, 32'hf03, "CONFIG all ones");
+    ring_expect(REG_CONFIG, 32'h0000_0001, '1, "CONFIG all ones");
     ring_write(REG_CONFIG, 32'h0000_0101);
-    ring_expect(REG_CONFIG, 32'h0000_0101, 32'hf03, "CONFIG");
+    ring_expect(REG_CONFIG, 32'h0000_0101, '1, "CONFIG");
 
     // read-only registers ignore writes
     foreach (read_only[i]) begin
@@ -656,7 +719,7 @@ module palani_bp_tb;
     ring_frame_check(ring_request(255, 1'b1, 1'b0, REG_SCRATCH, 32'h4444_4444), 6, 1'b1, '0, "hop 255");
     ring_frame_check(ring_request(128, 1'b1, 1'b1, REG_CONFIG, 32'h0), 6, 1'b1, '0, "hop 128 done set");
     ring_expect(REG_SCRATCH, 32'ha5c3_0f96, '1, "SCRATCH after frames for other nodes");
-    ring_expect(REG_CONFIG, 32'h0000_0101, 32'hf03, "CONFIG after frames for other nodes");
+    ring_expect(REG_CONFIG, 32'h0000_0101, '1, "CONFIG after frames for other nodes");
 
     // short and long frames
     ring_read(REG_RING_ERRORS, errors_before);
@@ -710,8 +773,49 @@ module palani_bp_tb;
     check_core_registers("after run");
   endtask
 
-  task automatic run_core_reset();
+  // waits at a falling edge until the load port offers the given beat of a packet
+  task automatic wait_load_beat(logic [3:0] kind, int first, int last, int tile_beats, output bit found);
     int guard;
+    guard = 0;
+    found = 1'b0;
+    while (guard < 40000) begin
+      @(negedge clk_core);
+      if (source.beat_index >= tile_beats && load_valid === 1'b1 && source.load_queue.size() > 0
+          && source.load_queue[0].kind == kind && source.load_queue[0].index >= first
+          && source.load_queue[0].index <= last) begin
+        found = 1'b1;
+        return;
+      end
+      guard++;
+    end
+    fail($sformatf("load beat %0d to %0d of packet type %0d never came", first, last, kind));
+  endtask
+
+  // the source finishes the packet on the port, sends a NOP and restarts at a TILE
+  task automatic core_reset_recover();
+    wait_core_cycles(4);
+    forget_core_state();
+    source.cut_load_queue();
+    source.send_nop();
+  endtask
+
+  task automatic core_reset_in_packet(logic [3:0] kind, int first, int last, int tile_beats, int hold_cycles);
+    bit found;
+    wait_load_beat(kind, first, last, tile_beats, found);
+    if (!found) begin
+      return;
+    end
+    note($sformatf("core reset in packet type %0d beat %0d with %0d tile beats out", kind,
+                   source.load_queue[0].index, source.beat_index));
+    load_pause = 1'b1;
+    core_reset_assert();
+    core_reset_recover();
+    wait_core_cycles(hold_cycles);
+    core_reset_release();
+  endtask
+
+  task automatic run_core_reset();
+    bit found;
 
     // one CONFIG write before the first reset
     ring_write(REG_CONFIG, 32'h0000_0201);
@@ -720,25 +824,16 @@ module palani_bp_tb;
     source.send_realistic_tile(16, -8, 0, 1, 1, 2, 1, 1'b1);
 
     // reset while a WINDOW streams in and the first tile streams out
-    guard = 0;
-    while (!(source.beat_index >= 40 && load_valid === 1'b1 && source.load_queue.size() > 0 && source.load_queue[0].kind == PKT_WINDOW
-             && source.load_queue[0].index >= 16 && source.load_queue[0].index <= 200)) begin
-      @(negedge clk_core);
-      guard++;
-      if (guard > 40000) begin
-        fail("the reset point was never reached");
-        return;
-      end
+    wait_load_beat(PKT_WINDOW, 16, 200, 40, found);
+    if (!found) begin
+      return;
     end
     note($sformatf("core reset in WINDOW beat %0d with %0d tile beats out", source.load_queue[0].index, source.beat_index));
     core_reset_assert();
-    wait_core_cycles(2);
+    core_reset_recover();
     if (cut_beats <= 0) begin
       fail("the core reset cut no tile");
     end
-    forget_core_state();
-    source.cut_load_queue();
-    source.send_nop();
     source.outside_shift = 45;
     source.send_realistic_tile(0, 0, -2, 1, 2, 2, 0, 1'b1);
     source.outside_shift = 0;
@@ -746,14 +841,14 @@ module palani_bp_tb;
     core_reset_release();
     wait_all_tiles();
     check_core_registers("after a core reset in a packet");
-    ring_expect(REG_CONFIG, 32'h0000_0201, 32'hf03, "CONFIG after a core reset");
+    ring_expect(REG_CONFIG, 32'h0000_0201, '1, "CONFIG after a core reset");
 
     // a second write, then a reset between packets, and packets before the TILE that must be skipped
     ring_write(REG_CONFIG, 32'h0000_0501);
     wait_ring_cycles(30);
     load_pause = 1'b1;
     core_reset_assert();
-    wait_core_cycles(2);
+    wait_core_cycles(4);
     forget_core_state();
     source.send_nop();
     source.send_view_data(2, source.random_view());
@@ -761,13 +856,50 @@ module palani_bp_tb;
     source.send_realistic_tile(-8, 4, 1, 1, 3, 5, 1, 1'b1);
     wait_core_cycles(20);
     core_reset_release();
-    framing_known = 1'b0;
     wait_ring_cycles(30);
     ring_expect(REG_TILES_DONE, '0, '1, "TILES_DONE after a core reset");
     ring_expect(REG_OUTSIDE_COUNT, '0, '1, "OUTSIDE_COUNT after a core reset");
-    ring_expect(REG_STATUS, 32'h9, 32'hd, "STATUS after a core reset");
+    ring_expect(REG_STATUS, 32'h9, 32'hf, "STATUS after a core reset");
     wait_all_tiles();
     check_core_registers("after a core reset between packets");
+
+    // a reset in a CTRL packet forgets the slot, which must be loaded again
+    source.send_realistic_tile(8, 8, 0, 1, 0, 5, 1, 1'b1);
+    core_reset_in_packet(PKT_CTRL, 30, 200, 0, 3);
+    source.send_realistic_tile(8, 8, 0, 1, 0, 5, 1, 1'b1);
+    wait_all_tiles();
+    check_core_registers("after a core reset in a CTRL");
+
+    // a reset in the VIEW of a second pass, with the first pass running
+    source.send_realistic_tile(-24, 0, 1, 2, 1, 5, 0, 1'b1);
+    wait_core_cycles(1500);
+    core_reset_in_packet(PKT_VIEW, 2, 3, 0, 7);
+    if (source.tiles_pending()) begin
+      fail("the tile cut by a reset in a VIEW is still expected");
+    end
+    source.send_realistic_tile(-24, 0, 1, 1, 1, 5, 0, 1'b1);
+    wait_all_tiles();
+    check_core_registers("after a core reset in a VIEW");
+
+    // a reset while the voxel stream is held back and the output credits have stopped issue
+    source.send_realistic_tile(4, -12, 0, 1, 2, 5, 1, 1'b1);
+    source.send_realistic_tile(4, 4, 0, 1, 2, 5, 1, 1'b0);
+    while (source.beat_index < 64) begin
+      @(posedge clk_core);
+    end
+    ready_hold = 1'b1;
+    wait_core_cycles(400);
+    core_reset_assert();
+    core_reset_recover();
+    if (cut_beats < 64) begin
+      fail($sformatf("the reset under back-pressure cut the tile after %0d beats", cut_beats));
+    end
+    source.send_realistic_tile(4, 4, 0, 1, 2, 5, 1, 1'b1);
+    wait_core_cycles(9);
+    core_reset_release();
+    ready_hold = 1'b0;
+    wait_all_tiles();
+    check_core_registers("after a core reset under back-pressure");
   endtask
 
   task automatic run_ring_reset();
@@ -814,13 +946,13 @@ module palani_bp_tb;
     join
     wait_ring_cycles(4);
     ring_read(REG_RING_FRAMES, frames);
-    if (frames > 1) begin
+    if (frames != 0) begin
       fail($sformatf("RING_FRAMES reads %0d after a ring reset", frames));
     end
     ring_scratch_value = '0;
     ring_config_value = CONFIG_DEFAULT;
     ring_expect(REG_SCRATCH, '0, '1, "SCRATCH after a ring reset");
-    ring_expect(REG_CONFIG, CONFIG_DEFAULT, 32'hf03, "CONFIG after a ring reset");
+    ring_expect(REG_CONFIG, CONFIG_DEFAULT, '1, "CONFIG after a ring reset");
     ring_expect(REG_RING_ERRORS, '0, '1, "RING_ERRORS after a ring reset");
 
     // a frame in the first ring cycle after the reset
@@ -1006,7 +1138,7 @@ module palani_bp_tb;
                            "short frame under load");
           bad_frames++;
         end
-        4: ring_expect(REG_CONFIG, ring_config_value, 32'hf03, "CONFIG under load");
+        4: ring_expect(REG_CONFIG, ring_config_value, '1, "CONFIG under load");
         default: wait_ring_cycles(timing_uniform(1, 40));
       endcase
     end
@@ -1064,6 +1196,7 @@ module palani_bp_tb;
     case (test_name)
       "workload": watchdog_ns = 60000.0;
       "backpressure": watchdog_ns = 80000.0;
+      "core_reset": watchdog_ns = 120000.0;
       default: watchdog_ns = 60000.0;
     endcase
 
@@ -1081,6 +1214,8 @@ module palani_bp_tb;
       "passes": run_passes();
       "edges": run_edges();
       "backpressure": run_backpressure();
+      "lockstep": run_lockstep();
+      "power_up": run_power_up();
       "ring": run_ring();
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
