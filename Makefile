@@ -6,7 +6,7 @@ include tools/tools.mk
 
 export DESIGN BUILD REPORTS VIEWS FLOW_SCRIPTS FUNC_SDC SHIFT_SDC
 
-.PHONY: all synth floorplan pdn scan place report views picture check equivalence early ci clean FORCE
+.PHONY: all synth floorplan pdn scan place cts route final gds report views picture routed_picture check equivalence early ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: report views
@@ -16,9 +16,16 @@ floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 scan: $(BUILD)/4_scan.odb
 place: $(BUILD)/5_place.odb
-report: $(REPORTS)/5_place.func.summary.txt $(REPORTS)/5_place.shift.summary.txt
-views: $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
+cts: $(BUILD)/6_cts.odb
+route: $(BUILD)/7_route.odb
+final: $(BUILD)/8_final.odb
+gds: $(BUILD)/8_final.gds
+STAGE ?= 5_place
+report: $(REPORTS)/$(STAGE).func.summary.txt $(REPORTS)/$(STAGE).shift.summary.txt
+views: $(if $(VIEW_CORNERS),$(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib))
+ROUTED_PICTURE := doc/images/$(DESIGN)_routed.png
 picture: $(PICTURE)
+routed_picture: $(ROUTED_PICTURE)
 equivalence: $(BUILD)/equivalence/pass
 
 # a stage runs again when the content of its inputs changes, not their dates. Each stamp
@@ -29,32 +36,62 @@ define content_stamp
 @if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
 endef
 
-STAGE_SCRIPTS := $(FLOW_SCRIPTS)/setup.tcl flow/$(DESIGN).mk
+# a design's own scripts may source the common ones, and a new macro view reruns the layout
+STAGE_SCRIPTS := $(FLOW_SCRIPTS)/setup.tcl flow/common/setup.tcl flow/$(DESIGN).mk \
+  $(MACRO_LEFS) $(MACRO_LIBS) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) $(MACRO_LIBS_TT)
 SCRIPT_2_floorplan := floorplan.tcl
 SCRIPT_3_pdn := pdn.tcl
 SCRIPT_4_scan := scan_swap.tcl
 SCRIPT_5_place := place.tcl
+SCRIPT_6_cts := cts.tcl
+SCRIPT_7_route := route.tcl
+SCRIPT_8_final := final.tcl
 
 INPUTS_1_synth = $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk flow/$(DESIGN).mk
 INPUTS_2_floorplan = $(BUILD)/1_synth.v $(FUNC_SDC) $(STAGE_SCRIPTS) $(FLOW_SCRIPTS)/floorplan.tcl
 INPUTS_3_pdn = $(BUILD)/2_floorplan.odb $(STAGE_SCRIPTS) $(FLOW_SCRIPTS)/pdn.tcl
-INPUTS_4_scan = $(BUILD)/3_pdn.odb $(STAGE_SCRIPTS) $(FLOW_SCRIPTS)/scan_swap.tcl
+INPUTS_4_scan = $(BUILD)/3_pdn.odb $(STAGE_SCRIPTS) $(FLOW_SCRIPTS)/scan_swap.tcl flow/common/scan_swap.tcl
 INPUTS_5_place = $(BUILD)/4_scan.odb $(FUNC_SDC) $(STAGE_SCRIPTS) $(FLOW_SCRIPTS)/place.tcl
-INPUTS_report = $(BUILD)/5_place.odb $(FUNC_SDC) $(SHIFT_SDC) $(STAGE_SCRIPTS) $(FLOW_SCRIPTS)/report.tcl
-INPUTS_views = $(BUILD)/5_place.odb $(FUNC_SDC) $(STAGE_SCRIPTS) $(FLOW_SCRIPTS)/views.tcl
+INPUTS_6_cts = $(BUILD)/5_place.odb $(FUNC_SDC) $(REPAIR_SDC) $(STAGE_SCRIPTS) $(FLOW_SCRIPTS)/cts.tcl
+INPUTS_7_route = $(BUILD)/6_cts.odb $(FUNC_SDC) $(REPAIR_SDC) $(STAGE_SCRIPTS) $(FLOW_SCRIPTS)/route.tcl
+INPUTS_8_final = $(BUILD)/7_route.odb $(STAGE_SCRIPTS) $(FLOW_SCRIPTS)/final.tcl
+INPUTS_views = $(BUILD)/8_final.odb $(FUNC_SDC) $(STAGE_SCRIPTS) $(FLOW_SCRIPTS)/views.tcl
+INPUTS_gds = $(BUILD)/8_final.def $(FLOW_SCRIPTS)/gds.py $(MACRO_GDS)
 INPUTS_equivalence = $(BUILD)/$(EQUIVALENCE_STAGE).v $(BUILD)/1_synth.v $(RTL_FILES) tools/equivalence.sh tools/remove_ports.py
 
 $(BUILD)/2_floorplan.stamp: $(BUILD)/1_synth.v
 $(BUILD)/3_pdn.stamp: $(BUILD)/2_floorplan.odb
 $(BUILD)/4_scan.stamp: $(BUILD)/3_pdn.odb
 $(BUILD)/5_place.stamp: $(BUILD)/4_scan.odb
-$(BUILD)/report.stamp $(BUILD)/views.stamp: $(BUILD)/5_place.odb
+$(BUILD)/6_cts.stamp: $(BUILD)/5_place.odb
+$(BUILD)/7_route.stamp: $(BUILD)/6_cts.odb
+$(BUILD)/8_final.stamp: $(BUILD)/7_route.odb
+$(BUILD)/views.stamp: $(BUILD)/8_final.odb
+$(BUILD)/gds.stamp: $(BUILD)/8_final.def
 $(BUILD)/equivalence.stamp: $(BUILD)/5_place.odb $(BUILD)/1_synth.v
 
 $(BUILD)/%.stamp: FORCE
 	$(call content_stamp,$(INPUTS_$*))
 
+# reports of a stage in both modes
+$(foreach stage,5_place 6_cts 7_route 8_final,$(foreach mode,func shift,\
+  $(eval INPUTS_report.$(stage).$(mode) = $(BUILD)/$(stage).odb $(FUNC_SDC) $(SHIFT_SDC) $(STAGE_SCRIPTS) $(FLOW_SCRIPTS)/report.tcl) \
+  $(eval $(BUILD)/report.$(stage).$(mode).stamp: $(BUILD)/$(stage).odb)))
+
 $(BUILD)/5_place.v $(BUILD)/5_place.def: $(BUILD)/5_place.odb ;
+$(BUILD)/8_final.v $(BUILD)/8_final.def: $(BUILD)/8_final.odb ;
+
+# GDS: the routed DEF merged with the cells' layouts. The platform's SRAMs have no layout
+GDS_FILES := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+NO_LAYOUT_MACROS ?= fakeram7_*
+$(BUILD)/8_final.gds: $(BUILD)/gds.stamp
+	@mkdir -p $(LOGS)
+	@echo gds
+	@klayout -zz -rd design=$(DESIGN) -rd def_file=$(BUILD)/8_final.def -rd output=$@ \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd gds="$(GDS_FILES)" \
+	  -rd macro_gds="$(MACRO_GDS)" -rd no_layout="$(NO_LAYOUT_MACROS)" \
+	  -rd technology_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -r $(FLOW_SCRIPTS)/gds.py > $(LOGS)/gds.log 2>&1 || { tail -n 20 $(LOGS)/gds.log; exit 1; }
 $(VIEWS)/$(DESIGN).lef: $(VIEWS)/$(DESIGN)_$(firstword $(VIEW_CORNERS)).lib ;
 
 # picture of the placed partition, drawn by OpenROAD's viewer without a display
@@ -67,6 +104,16 @@ $(PICTURE): $(BUILD)/picture.stamp
 INPUTS_picture = $(BUILD)/5_place.def $(FLOW_SCRIPTS)/picture.tcl
 $(BUILD)/picture.stamp: $(BUILD)/5_place.def
 
+# picture of the routed layout
+$(ROUTED_PICTURE): $(BUILD)/picture_routed.stamp
+	@mkdir -p $(@D) $(LOGS)
+	@echo picture_routed
+	@QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/8_final.def IMAGE=$@ \
+	  $(OPENROAD) -no_splash -exit $(FLOW_SCRIPTS)/picture.tcl > $(LOGS)/picture_routed.log 2>&1 \
+	  || { tail -n 20 $(LOGS)/picture_routed.log; exit 1; }
+INPUTS_picture_routed = $(BUILD)/8_final.def $(FLOW_SCRIPTS)/picture.tcl
+$(BUILD)/picture_routed.stamp: $(BUILD)/8_final.def
+
 # floorplan and scan targets, the partition's check unless the design names its own
 FLOORPLAN_CHECK ?= python3 scripts/check_floorplan.py --def $(BUILD)/5_place.def \
   --settings flow/$(DESIGN).mk --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
@@ -76,6 +123,14 @@ check: $(BUILD)/5_place.def
 
 early: $(BUILD)/5_place.def
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/5_place.def
+
+# scan shift simulation of the stitched netlist, with each partition as its own final netlist
+.PHONY: scan-shift
+SCAN_STAGE ?= 8_final
+scan-shift:
+	python3 scripts/scan_shift.py --level $(DESIGN) --netlist $(BUILD)/$(SCAN_STAGE).v \
+	  $(foreach partition,$(SYNTH_BLACKBOXES),--partition build/$(partition)/8_final.v) \
+	  --build build/scan/$(DESIGN) --threads $(THREADS)
 
 ci:
 	.ci/partition_flow.sh

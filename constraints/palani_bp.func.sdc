@@ -21,7 +21,11 @@ set_timing_derate -early 0.90 -cell_delay $typical_only
 set_timing_derate -late 1.10 -cell_delay $typical_only
 
 # outside drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# the hand-off views are written without drivers, because a driver on a clock port would be
+# counted into every arc of the timing model
+if {![info exists ::writing_views] || !$::writing_views} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set stream_outputs [get_ports {load_ready vox_valid vox_last vox_data[*]}]
 set_load 5 $stream_outputs
 set_load 10 [get_ports {ring_out_valid ring_out_data[*] scan_out[*]}]

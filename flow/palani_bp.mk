@@ -17,6 +17,7 @@ RTL_FILES = rtl/bp_pkg.sv $(filter-out rtl/bp_pkg.sv rtl/sram_256x32.sv $(wildca
   $(sort $(wildcard rtl/*.sv)))
 FUNC_SDC := constraints/$(DESIGN).func.sdc
 SHIFT_SDC := constraints/$(DESIGN).shift.sdc
+export REPAIR_SDC := constraints/$(DESIGN).repair.sdc
 
 # partition views
 ENGINE_VIEWS ?= build/view_engine/views
@@ -30,7 +31,13 @@ corner_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,\
 export LIBS_SS := $(call corner_libs,SS)
 export LIBS_FF := $(call corner_libs,FF)
 export LIBS_TT := $(call corner_libs,TT)
-export MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram_256x128.lib $(ENGINE_VIEWS)/view_engine_ss.lib
+# Each corner reads the partition's own view of that corner, so hold at FF sees its fast
+# clock-to-output. Synthesis reads the slow one.
+SRAM_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram_256x128.lib
+export MACRO_LIBS_SS := $(SRAM_LIBS) $(ENGINE_VIEWS)/view_engine_ss.lib
+export MACRO_LIBS_FF := $(SRAM_LIBS) $(ENGINE_VIEWS)/view_engine_ff.lib
+export MACRO_LIBS_TT := $(SRAM_LIBS) $(ENGINE_VIEWS)/view_engine_tt.lib
+export MACRO_LIBS := $(MACRO_LIBS_SS)
 export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 export MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
@@ -59,12 +66,44 @@ export MAX_ROUTING_LAYER := M7
 export PLACE_DENSITY := 0.25
 export MAX_FANOUT := 24
 
+# clock tree
+# The roots stand at the hub for clk_core and beside the ring node for clk_ring. Clock
+# buffers are RVT like the flops, and trunks are estimated with M5's values.
+export CLOCK_WIRE_LAYER := M5
+export CTS_BUFFERS := BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+export CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_R
+export CTS_MAX_SKEW := 25
+export CTS_MAX_SLEW := 50
+export SRAM_CLOCK_PIN := clk
+export SRAM_CLOCK_BUFFER := BUFx6f_ASAP7_75t_R
+
+# timing repair after the tree, in ps
+export SETUP_MARGIN := 15
+export HOLD_MARGIN := 8
+
+# routing
+# Global route capacity is kept back on each layer. Detailed routing does not start while the
+# worst setup slack at global route is below ROUTE_LEAST_SLACK. The bound is wide because the
+# partitions' scan inputs are worst there, and global route prices their wires over the south
+# partitions 100 to 150 ps slower than extraction does.
+export ROUTING_ADJUSTMENTS := M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.1 M7 0.1
+export ROUTE_LEAST_SLACK := -90
+
+# fill
+export TAP_CELL := TAPCELL_ASAP7_75t_R
+export FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# GDS
+# The partition's own GDS is merged in. The kit's SRAMs have no layout and stay empty cells.
+export MACRO_GDS := build/view_engine/8_final.gds
+NO_LAYOUT_MACROS := fakeram_* fakeram7_*
+
 # static drop estimate
 # an assumed power for each partition, until its own run gives one
 export ENGINE_POWER_MW := 25
 
-# views: the top has none
-VIEW_CORNERS :=
+# hand-off views
+VIEW_CORNERS := ss ff tt
 
 # equivalence of the placed netlist with the RTL
 EQUIVALENCE_STAGE := 5_place
@@ -76,6 +115,16 @@ SCAN_OUTPUTS := scan_out
 FLOORPLAN_CHECK = python3 scripts/check_top_floorplan.py --def $(BUILD)/5_place.def \
   --settings flow/$(DESIGN).mk --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
   && python3 tests/cases/top_floorplan_faults.py
+
+# flat timing
+# Each u_engine_N is linked to the partition's final netlist and parasitics in place of its views.
+export ENGINE_NETLIST := build/view_engine/8_final.v
+export ENGINE_SPEF := build/view_engine/reports/8_final.func.spef
+export FLAT_LEFS := $(TECH_LEF) $(CELL_LEFS) $(filter-out $(ENGINE_VIEWS)/%,$(MACRO_LEFS)) \
+  $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export FLAT_LIBS_SS := $(LIBS_SS) $(SRAM_LIBS) $(LIB_DIR)/fakeram7_256x32.lib
+export FLAT_LIBS_FF := $(LIBS_FF) $(SRAM_LIBS) $(LIB_DIR)/fakeram7_256x32.lib
+FLAT_TIMING_INPUTS := $(BUILD)/8_final.v $(VIEWS)/$(DESIGN)_ss.lib $(ENGINE_NETLIST) $(ENGINE_SPEF)
 
 # picture
 OPENROAD ?= openroad

@@ -12,6 +12,7 @@ RTL_FILES = rtl/bp_pkg.sv rtl/clock_gate.sv rtl/sram_256x32.sv \
   $(sort $(wildcard rtl/engine_*.sv)) rtl/view_engine.sv
 FUNC_SDC := constraints/$(DESIGN).func.sdc
 SHIFT_SDC := constraints/$(DESIGN).shift.sdc
+export REPAIR_SDC := constraints/$(DESIGN).repair.sdc
 
 # libraries
 # flops, clock gates and clock buffers are RVT, so only the RVT sequential library is read
@@ -50,7 +51,9 @@ export PIN_PITCH := 0.144
 export PIN_GROUPS := ld_* pos_* con_* scan_* {rst_n clk_core}
 
 # power grid
-export STRAP_PITCH := 5.4
+# at 5.4 um the channels between SRAMs held one strap pair each, and the cells at their
+# far side dropped 0.7% of VDD, over the partition's 0.5% share
+export STRAP_PITCH := 2.7
 
 # placement
 export MIN_ROUTING_LAYER := M2
@@ -59,6 +62,30 @@ export PLACE_DENSITY := 0.62
 export MAX_FANOUT := 24
 export SCAN_CHAINS := 4
 export SYNCHRONIZER_FIRST_STAGE := *first_stage*
+export PORT_BUFFER := BUFx4_ASAP7_75t_R
+
+# clock tree
+# trunks are routed on M5 and estimated with its values. Clock buffers are RVT, like the flops
+export CLOCK_WIRE_LAYER := M5
+export CTS_BUFFERS := BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+export CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_R
+export CTS_MAX_SKEW := 25
+export CTS_MAX_SLEW := 50
+export SRAM_CLOCK_PIN := clk
+export SRAM_CLOCK_BUFFER := BUFx6f_ASAP7_75t_R
+
+# timing repair after the tree, in ps
+export SETUP_MARGIN := 15
+export HOLD_MARGIN := 8
+
+# routing
+# global route capacity kept back on each layer, most on the crowded lower ones. Detailed
+# routing does not start while the worst setup slack at global route is below ROUTE_LEAST_SLACK
+export ROUTING_ADJUSTMENTS := M2 0.5 M3 0.4 M4 0.2 M5 0.2
+export ROUTE_LEAST_SLACK := -25
+
+# fill
+export FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
 # views for the top level
 VIEW_CORNERS := ss ff tt

@@ -6,8 +6,8 @@ engine_views = "build/view_engine/views"    # the partition's abstract and timin
 
 [files]
 synth = "build/palani_bp/1_synth.v"
-def = "build/palani_bp/final.def"
-gds = "build/palani_bp/final.gds"
+def = "build/palani_bp/8_final.def"
+gds = "build/palani_bp/8_final.gds"
 
 [[mode]]
 name = "func"
@@ -20,6 +20,7 @@ sdc = ["constraints/palani_bp.shift.sdc"]
 [[macro]]
 name = "view_engine"
 lef = "$engine_views/view_engine.lef"
+gds = "build/view_engine/8_final.gds"
 lib = { slow = "$engine_views/view_engine_ss.lib", typical = "$engine_views/view_engine_tt.lib", fast = "$engine_views/view_engine_ff.lib" }
 
 [[macro]]

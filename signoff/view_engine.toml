@@ -3,8 +3,8 @@ design = "designs/view_engine.json"
 
 [files]
 synth = "build/view_engine/1_synth.v"
-def = "build/view_engine/final.def"
-gds = "build/view_engine/final.gds"
+def = "build/view_engine/8_final.def"
+gds = "build/view_engine/8_final.gds"
 
 [[mode]]
 name = "func"

@@ -56,22 +56,33 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set names [lsort -dictionary [lmap inst $macros {$inst getName}]]
 set macros [lmap name $names {$block findInst $name}]
 set pairs [expr {[llength $macros] / 2}]
-set macro_width [expr {double([[[lindex $macros 0] getMaster] getWidth]) / $dbu}]
+set macro_width [[[lindex $macros 0] getMaster] getWidth]
 set macro_height [expr {double([[[lindex $macros 0] getMaster] getHeight]) / $dbu}]
-set channel [expr {($core_width - 2 * $pairs * $macro_width) / $pairs}]
+
+# the SRAMs' supply bars run to their back edges, where the neighbour's obstruction begins,
+# so backs stand one halo apart. Positions are whole database units, since a sliver of
+# 1 nm between two backs is a spacing fault on every layer
+set back_gap [expr {round($::env(MACRO_HALO) * $dbu)}]
+set core_width_units [expr {round($core_width * $dbu)}]
+set channel [expr {($core_width_units - 2 * $pairs * $macro_width - ($pairs - 1) * $back_gap) / $pairs}]
+
 # SRAM pins sit on M4 tracks, so the row's bottom edge is put on the M4 pitch below the core's top
 set m4_pitch [expr {double([[[ord::get_db_tech] findLayer M4] getPitch]) / $dbu}]
 set top [expr {floor(($margin + $core_height - $macro_height) / $m4_pitch) * $m4_pitch}]
+set margin_units [expr {round($margin * $dbu)}]
 for {set pair 0} {$pair < $pairs} {incr pair} {
-  set west [expr {$margin + $pair * (2 * $macro_width + $channel)}]
+  set west [expr {$margin_units + $pair * (2 * $macro_width + $channel + $back_gap)}]
   set east [expr {$west + $macro_width + $channel}]
-  place_macro -macro_name [[lindex $macros $pair] getName] -location [list $west $top] -orientation MY
-  place_macro -macro_name [[lindex $macros [expr {$pair + $pairs}]] getName] -location [list $east $top] -orientation R0
+  place_macro -macro_name [[lindex $macros $pair] getName] \
+    -location [list [expr {double($west) / $dbu}] $top] -orientation MY
+  place_macro -macro_name [[lindex $macros [expr {$pair + $pairs}]] getName] \
+    -location [list [expr {double($east) / $dbu}] $top] -orientation R0
 }
 foreach inst $macros {
   $inst setPlacementStatus FIRM
 }
-puts [format "floorplan: %d SRAM pairs, channels %.3f um" $pairs $channel]
+puts [format "floorplan: %d SRAM pairs, channels %.3f um, backs %.3f um apart" \
+  $pairs [expr {double($channel) / $dbu}] [expr {double($back_gap) / $dbu}]]
 
 # taps
 tapcell -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \

@@ -104,6 +104,28 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   puts "scan chain $chain: [llength $members] flops, [[lindex $members 0] getName] to [[lindex $members end] getName]"
 }
 
+# input buffers
+# an input that reaches gates, and not only registers, gets a buffer at its pin, so that no
+# port drives logic straight from outside. Repair would size or remove them like any other
+# buffer, so they are kept untouched
+foreach port [all_inputs -no_clocks] {
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set gates 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] ni $scan_flops} {
+      incr gates
+    }
+  }
+  if {$gates > 0} {
+    set buffer [insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [$net getName] \
+      -buffer_name input_buffer -net_name [get_full_name $port]_buffered]
+    set_dont_touch $buffer
+  }
+}
+
 # electrical repair
 # scan_en sits under case analysis in functional mode, so its tree needs -case_ports
 set_max_fanout $::env(MAX_FANOUT) [current_design]

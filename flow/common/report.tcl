@@ -2,7 +2,11 @@ set ::corners {ss ss_cap ff}
 source $::env(FLOW_SCRIPTS)/setup.tcl
 set stage $::env(REPORT_STAGE)
 set mode $::env(REPORT_MODE)
+scan $stage %d step
 load_design $stage
+if {$step >= 6} {
+  set ::clock_tree_built 1
+}
 
 file mkdir $::env(REPORTS)
 set prefix $::env(REPORTS)/$stage.$mode
@@ -32,9 +36,21 @@ foreach query $::unmatched {
   lappend failures "constraint matches nothing: $query"
 }
 
-define_corner_scenes
-set_wire_parasitics
-estimate_parasitics -placement
+# parasitics
+# routed stages are extracted. ss_cap reads the same extraction with every capacitance
+# raised by the later kit's 10%, which holds for the partition's layers M1 to M5
+if {$step >= 7} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $prefix.spef
+  scale_spef_capacitance $prefix.spef $prefix.ss_cap.spef 1.10
+  read_spef -name extracted $prefix.spef
+  read_spef -name raised $prefix.ss_cap.spef
+  define_corner_scenes {ss extracted ss_cap raised ff extracted}
+} else {
+  define_corner_scenes
+  set_wire_parasitics [expr {$step >= 6 ? $::env(CLOCK_WIRE_LAYER) : ""}]
+  estimate_parasitics -placement
+}
 
 check_setup -verbose > $prefix.check_setup.txt
 if {[file size $prefix.check_setup.txt] > 0} {
@@ -58,6 +74,14 @@ foreach corner {ss ss_cap} {
 }
 report_checks -scenes ff -path_delay min -group_path_count 10 -format end > $prefix.ff.hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.electrical.txt
+if {$step >= 6} {
+  file delete $prefix.clock.txt
+  foreach corner $::corners {
+    report_clock_latency -scenes $corner >> $prefix.clock.txt
+    report_clock_skew -scenes $corner >> $prefix.clock.txt
+    report_clock_skew -scenes $corner -hold >> $prefix.clock.txt
+  }
+}
 
 if {$mode eq "func"} {
   # area and cells
@@ -65,7 +89,7 @@ if {$mode eq "func"} {
   set dbu [$block getDefUnits]
   set core [$block getCoreArea]
   set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-  set counts [dict create cells 0 taps 0 macros 0 SL 0 L 0 R 0 banned 0]
+  set counts [dict create cells 0 taps 0 macros 0 fill 0 SL 0 L 0 R 0 banned 0]
   set areas [dict create cells 0.0 taps 0.0 macros 0.0]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -75,6 +99,9 @@ if {$mode eq "func"} {
       set kind macros
     } elseif {[string match *WELLTAP* [$master getType]] || [string match *ENDCAP* [$master getType]]} {
       set kind taps
+    } elseif {[$master getType] eq "CORE_SPACER"} {
+      dict incr counts fill
+      continue
     } else {
       set kind cells
       dict incr counts [lindex [split $name _] end]
@@ -94,6 +121,9 @@ if {$mode eq "func"} {
   puts $summary [format "standard cells %d, %.1f um2" $cells [dict get $areas cells]]
   puts $summary [format "macros %d, %.1f um2" [dict get $counts macros] [dict get $areas macros]]
   puts $summary [format "taps %d, %.1f um2" [dict get $counts taps] [dict get $areas taps]]
+  if {[dict get $counts fill] > 0} {
+    puts $summary [format "fill %d cells" [dict get $counts fill]]
+  }
   puts $summary [format "utilization %.1f%% (cells and macros), %.1f%% with taps" \
     [expr {100 * ([dict get $areas cells] + [dict get $areas macros]) / $core_area}] \
     [expr {100 * ([dict get $areas cells] + [dict get $areas macros] + [dict get $areas taps]) / $core_area}]]

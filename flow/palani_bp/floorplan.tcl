@@ -195,22 +195,38 @@ set strip_east [expr {$west_x - $keepout_clearance}]
 set_io_pin_constraint -pin_names [concat [port_names {ring_*}] clk_ring rst_ring_n] \
   -region [format "top:%.3f-%.3f" [expr {0.25 * $strip_east}] [expr {0.75 * $strip_east}]]
 set top_chains {}
-set engine_chains {}
 foreach port [port_names {scan_in* scan_out*}] {
   regexp {\[(\d+)\]} $port -> chain
   if {$chain < 5} {
     lappend top_chains $port
-  } else {
-    lappend engine_chains $port
   }
 }
 set_io_pin_constraint -pin_names [concat clk_core rst_core_n scan_en $top_chains] \
   -region [format "bottom:%.3f-%.3f" [expr {0.25 * $strip_east}] [expr {0.95 * $strip_east}]]
 
-# The partitions' chains 5 to 20 leave at the foot of the vertical channel. From the west strip their
-# wires from the east column ran about 250 um and missed the functional budget of half a period.
-set_io_pin_constraint -pin_names $engine_chains \
-  -region [format "bottom:%.3f-%.3f" [expr {$west_x + $engine_width}] $east_x]
+# The partitions' chains 5 to 20 leave straight below the scan pins of their own column, and their
+# wires cross the south row on M7. From the west strip the wires from the east column ran about 250 um,
+# and from the foot of the vertical channel those to the west column about 220 um, which missed the
+# functional budget of half a period once the tree was built.
+set scan_edges {}
+foreach mterm [$engine_master getMTerms] {
+  if {[string match scan_* [$mterm getName]]} {
+    set box [$mterm getBBox]
+    lappend scan_edges [microns [$box xMin]] [microns [$box xMax]]
+  }
+}
+set scan_low [expr {[tcl::mathfunc::min {*}$scan_edges] - 6.0}]
+set scan_high [expr {[tcl::mathfunc::max {*}$scan_edges] + 6.0}]
+foreach column_x [list $west_x $east_x] engine_pair {{0 2} {1 3}} {
+  set ports {}
+  foreach engine $engine_pair {
+    for {set chain [expr {5 + 4 * $engine}]} {$chain < 9 + 4 * $engine} {incr chain} {
+      lappend ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+    }
+  }
+  set_io_pin_constraint -pin_names $ports \
+    -region [format "bottom:%.3f-%.3f" [expr {$column_x + $scan_low}] [expr {$column_x + $scan_high}]]
+}
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
 
 save_design 2_floorplan

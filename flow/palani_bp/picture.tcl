@@ -18,9 +18,10 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-# Cells are drawn only where they span a few pixels, which 0.25 um a pixel allows. The viewer
-# writes full colour, and 32 colours bring the picture from over 600 KB to about 200 KB.
-set full [file join /tmp palani_bp_placed.[pid].png]
-save_image -resolution 0.25 $full
-exec convert $full -colors 32 $::env(IMAGE)
+# Cells are drawn only where they span a few pixels, which 0.3 um a pixel allows. The fill would
+# cover the empty rows, so it is left out. The viewer writes full colour, and 24 colours keep the
+# routed picture near 200 KB.
+set full [file join /tmp palani_bp_picture.[pid].png]
+save_image -resolution 0.3 -display_option [list "Instances/Physical/Fill cell" false] $full
+exec convert $full -colors 24 $::env(IMAGE)
 file delete $full

@@ -12,9 +12,8 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_
 
 # scan chains
 # Chains 0 to 3 share the clk_core flops in four slices from west to east, and chain 4 holds the
-# clk_ring flops, so no chain crosses clocks. Each chain runs along bands of 10.8 um, west to east
-# in even bands and back in odd ones, from the south edge where the scan ports are. SDFH has only
-# QN, so every flop inverts the shift data.
+# clk_ring flops, so no chain crosses clocks. Each chain runs along bands of 10.8 um, across the band
+# and back in the next. SDFH has only QN, so every flop inverts the shift data.
 set block [ord::get_db_block]
 set band [expr {round(10.8 * [$block getDefUnits])}]
 
@@ -90,13 +89,22 @@ proc remove_tie {net} {
   odb::dbNet_destroy $net
 }
 
+# A chain runs north through the west half of its flops and back south through the east half, so
+# that both of its ends lie near the scan ports on the south edge. Chains that ended at the north
+# edge missed the half-period budget of their scan_out port once the tree was built.
 proc stitch {chain flops band} {
   set block [ord::get_db_block]
+  set xs [lsort -integer [lmap inst $flops {lindex [$inst getLocation] 0}]]
+  set middle [lindex $xs [expr {[llength $xs] / 2}]]
   set keyed {}
   foreach inst $flops {
     lassign [$inst getLocation] x y
     set row [expr {$y / $band}]
-    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] [$inst getName] $inst]
+    if {$x < $middle} {
+      lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] [$inst getName] $inst]
+    } else {
+      lappend keyed [list [expr {1000000 - $row}] [expr {$row % 2 ? $x : -$x}] [$inst getName] $inst]
+    }
   }
   set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {lindex $item 3}]
   set domain [lmap inst $flops {$inst getName}]
@@ -139,6 +147,11 @@ for {set chain 0} {$chain < 4} {incr chain} {
   stitch $chain [lrange $by_x [expr {$chain * $slice}] [expr {($chain + 1) * $slice - 1}]] $band
 }
 stitch 4 $ring_flops $band
+
+# port buffers
+# Every input gets a buffer at its pin. Repair had left the load_data ports straight on the skid
+# buffer's logic, which sign-off fails.
+buffer_ports -inputs
 
 # electrical repair
 # scan_en sits under case analysis in the functional constraints, so its tree needs -case_ports

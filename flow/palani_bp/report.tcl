@@ -1,15 +1,33 @@
-set ::corners {ss ss_cap tt}
+set ::corners {ss ss_cap ff tt}
 source $::env(FLOW_SCRIPTS)/setup.tcl
 set stage $::env(REPORT_STAGE)
 set mode $::env(REPORT_MODE)
+scan $stage %d step
 load_design $stage
+if {$step >= 6} {
+  set ::clock_tree_built 1
+}
 read_sdc [expr {$mode eq "shift" ? $::env(SHIFT_SDC) : $::env(FUNC_SDC)}]
-define_corner_scenes
-set_wire_parasitics
-estimate_parasitics -placement
 
 file mkdir $::env(REPORTS)
 set prefix $::env(REPORTS)/$stage.$mode
+
+# parasitics
+# Routed stages are extracted, and ss_cap reads the same extraction with every capacitance raised
+# by 10%. That is the kit update's rise on M1 to M5 and 4 points over it on M6 and M7.
+if {$step >= 7} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $prefix.spef
+  scale_spef_capacitance $prefix.spef $prefix.ss_cap.spef 1.10
+  read_spef -name extracted $prefix.spef
+  read_spef -name raised $prefix.ss_cap.spef
+  define_corner_scenes {ss extracted ss_cap raised ff extracted tt extracted}
+} else {
+  define_corner_scenes
+  set_wire_parasitics [expr {$step >= 6 ? $::env(CLOCK_WIRE_LAYER) : ""}]
+  estimate_parasitics -placement
+}
+
 set summary [open $prefix.summary.txt w]
 proc line {channel text} {
   puts $text
@@ -17,14 +35,34 @@ proc line {channel text} {
 }
 
 # timing
+# clocks are ideal before the tree, so hold is only reported from it on
 foreach corner {ss ss_cap} {
   line $summary [format "setup %-7s WNS %8.1f ps  TNS %10.1f ps" $corner \
     [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner]]
+}
+if {$step >= 6} {
+  line $summary [format "hold  %-7s WNS %8.1f ps  TNS %10.1f ps" ff \
+    [worst_slack -min -corner ff] [total_negative_slack -min -corner ff]]
 }
 check_setup -verbose > $prefix.check_setup.txt
 report_checks -path_delay max -group_path_count 5 -format end -corner ss > $prefix.paths.txt
 report_checks -path_delay max -fields {slew capacitance fanout} -digits 1 -corner ss >> $prefix.paths.txt
 report_checks -path_delay max -fields {slew capacitance fanout} -digits 1 -corner ss_cap >> $prefix.paths.txt
+if {$step >= 6} {
+  report_checks -path_delay min -group_path_count 5 -format end -corner ff > $prefix.hold.txt
+  report_checks -path_delay min -fields {slew capacitance fanout} -digits 1 -corner ff >> $prefix.hold.txt
+  file delete $prefix.clock.txt
+  foreach corner {ss ff} {
+    report_clock_latency -scenes $corner >> $prefix.clock.txt
+    report_clock_skew -scenes $corner >> $prefix.clock.txt
+    report_clock_skew -scenes $corner -hold >> $prefix.clock.txt
+  }
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.electrical.txt
+set file [open $prefix.electrical.txt]
+set violations [regexp -all {VIOLATED} [read $file]]
+close $file
+line $summary "electrical violations: $violations"
 
 # cells of the top's own
 set block [ord::get_db_block]

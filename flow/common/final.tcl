@@ -1,0 +1,12 @@
+source $::env(FLOW_SCRIPTS)/setup.tcl
+load_design 7_route
+
+# fill
+# filler cells alone, in each threshold voltage, because decap cells added after routing can
+# break spacing to wires
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+save_design 8_final
+write_verilog -remove_cells [concat $::env(TAP_CELL) $::env(FILL_CELLS)] $::env(BUILD)/8_final.v
