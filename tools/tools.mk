@@ -27,7 +27,7 @@ $(BUILD)/%.odb: $(BUILD)/%.stamp
 	@mkdir -p $(LOGS)
 	$(call run_logged,$(LAYPNR) -threads $(THREADS) -no_splash -exit $(FLOW_SCRIPTS)/$(SCRIPT_$*),$(LOGS)/$*.log)
 
-$(REPORTS)/%.summary.txt: $(BUILD)/report.stamp
+$(REPORTS)/%.summary.txt: $(BUILD)/report.%.stamp
 	@mkdir -p $(LOGS) $(REPORTS)
 	$(call run_logged,env REPORT_STAGE=$(firstword $(subst ., ,$*)) REPORT_MODE=$(lastword $(subst ., ,$*)) \
 	  $(LAYPNR) -threads $(THREADS) -no_splash -exit $(FLOW_SCRIPTS)/report.tcl,$(LOGS)/report.$*.log)
@@ -43,3 +43,20 @@ $(BUILD)/equivalence/pass: $(BUILD)/equivalence.stamp
 	  tools/equivalence.sh $(BUILD)/equivalence $(DESIGN) $(BUILD)/$(EQUIVALENCE_STAGE).v \
 	  $(BUILD)/1_synth_stages '$(RTL_FILES)' '$(LIBS_SS) $(MACRO_LIBS)' '$(CLOCK_PORTS)' \
 	  '$(SCAN_HELD)' '$(SCAN_OUTPUTS)',$(LOGS)/equivalence.log)
+
+# four-state simulation of the top's RTL from power-up
+.PHONY: four-state
+four-state:
+	POPPY=$(POPPY) THREADS=$(THREADS) tools/four_state.sh
+
+# flat timing of the top with the partitions' own netlists and parasitics, each mode at SS for
+# setup and FF for hold, one session each
+.PHONY: flat-timing
+flat-timing: $(FLAT_TIMING_INPUTS)
+	$(if $(FLAT_TIMING_INPUTS),,$(error flat timing runs at the top: make DESIGN=palani_bp flat-timing))
+	@mkdir -p $(LOGS)
+	@failed=0; for mode in func shift; do for corner in ss ff; do \
+	  env FLAT_MODE=$$mode FLAT_CORNER=$$corner $(LAYPNR) -threads $(THREADS) -no_splash -exit scripts/flat_timing.tcl \
+	    > $(LOGS)/flat_timing.$$mode.$$corner.log 2>&1 || failed=1; \
+	  grep -h -e '^flat ' -e 'Error' $(LOGS)/flat_timing.$$mode.$$corner.log; \
+	done; done; exit $$failed

@@ -1,0 +1,51 @@
+#!/bin/bash
+set -u
+cd "$(dirname "$0")/.."
+
+poppy=${POPPY:-poppy}
+threads=${THREADS:-4}
+build=${FOUR_STATE_BUILD:-build/four_state}
+patch_file=
+
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --patch)
+      patch_file=$2
+      shift 2
+      ;;
+    *)
+      echo "usage: $0 [--patch FILE]"
+      exit 2
+      ;;
+  esac
+done
+
+rm -rf "$build"
+mkdir -p "$build"
+
+files=tb/palani_bp_tb.f
+if [ -n "$patch_file" ]; then
+  cp -r rtl "$build/rtl"
+  if ! patch -s -d "$build" -p1 < "$patch_file"; then
+    echo "four-state: $patch_file does not apply"
+    exit 1
+  fi
+  sed -e "s#^-y rtl\$#-y $build/rtl#" -e "s#^rtl/#$build/rtl/#" tb/palani_bp_tb.f > "$build/files.f"
+  files=$build/files.f
+fi
+
+# every register and memory starts unknown, and the bench's port checks stop the run on an unknown
+# control output once the reset has acted in its domain
+log=$build/power_up.log
+"$poppy" sim -f "$files" --top palani_bp_tb --threads "$threads" --seed 1 \
+  +test=power_up +period_ns=0.9375 > "$log" 2>&1
+code=$?
+
+last=$(grep -v '^- ' "$log" | tail -n 1)
+if [ $code -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -i -e 'BENCH FAIL' -e 'error' "$log"; then
+  echo "four-state: pass, no unknown control output after reset ($(grep '^FIGURE cycles' "$log"))"
+  exit 0
+fi
+grep -m 5 -i -e 'error' -e 'BENCH FAIL' "$log"
+echo "four-state: FAIL (exit $code), see $log"
+exit 1
