@@ -89,8 +89,19 @@ module view_engine (
     buffer_stage <= voxel_buffer[INTERPOLATED-3:1];
   end
 
-  // the projection takes a voxel at most once every CYCLES cycles
-  assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1) !(position_valid && |voxel_valid[CYCLES:2]));
+  // the projection takes a voxel at most once every CYCLES cycles. The check starts at the
+  // first reset, because the pipeline may power up in any state. reset_seen feeds only the
+  // assertion, so synthesis leaves no cell for it
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (reset_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk_core) disable iff (!reset_seen || reset_n !== 1'b1)
+                   !(position_valid && |voxel_valid[CYCLES:2]));
 
   // the ranks must add up to the latency of the package
   assert property (@(posedge clk_core) WEIGHTED + 1 == bp_pkg::ENGINE_LATENCY);
