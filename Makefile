@@ -115,9 +115,11 @@ INPUTS_picture_routed = $(BUILD)/8_final.def $(FLOW_SCRIPTS)/picture.tcl
 $(BUILD)/picture_routed.stamp: $(BUILD)/8_final.def
 
 # floorplan and scan targets, the partition's check unless the design names its own
-FLOORPLAN_CHECK ?= python3 scripts/check_floorplan.py --def $(BUILD)/5_place.def \
+FLOORPLAN_CHECK ?= python3 scripts/check_floorplan.py --def $(CHECK_DEF) \
   --settings flow/$(DESIGN).mk --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
+# CHECK_DEF names another layout, such as a damaged copy that the check must refuse
+CHECK_DEF ?= $(BUILD)/5_place.def
 check: $(BUILD)/5_place.def
 	@$(FLOORPLAN_CHECK)
 
@@ -127,13 +129,15 @@ early: $(BUILD)/5_place.def
 # scan shift simulation of the stitched netlist, with each partition as its own final netlist
 .PHONY: scan-shift
 SCAN_STAGE ?= 8_final
+SCAN_NETLIST ?= $(BUILD)/$(SCAN_STAGE).v
+SCAN_BUILD ?= build/scan/$(DESIGN)
 scan-shift:
-	python3 scripts/scan_shift.py --level $(DESIGN) --netlist $(BUILD)/$(SCAN_STAGE).v \
+	python3 scripts/scan_shift.py --level $(DESIGN) --netlist $(SCAN_NETLIST) \
 	  $(foreach partition,$(SYNTH_BLACKBOXES),--partition build/$(partition)/8_final.v) \
-	  --build build/scan/$(DESIGN) --threads $(THREADS)
+	  --simulator '$(SCAN_SIMULATOR)' --build $(SCAN_BUILD)
 
 ci:
-	.ci/partition_flow.sh
+	.ci/flow.sh
 
 clean:
 	rm -rf $(BUILD)

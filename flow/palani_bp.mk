@@ -99,8 +99,8 @@ export MACRO_GDS := build/view_engine/8_final.gds
 NO_LAYOUT_MACROS := fakeram_* fakeram7_*
 
 # static drop estimate
-# an assumed power for each partition, until its own run gives one
-export ENGINE_POWER_MW := 25
+# each partition at the power of its own sign-off run on the workload (47.6 mW)
+export ENGINE_POWER_MW := 48
 
 # hand-off views
 VIEW_CORNERS := ss ff tt
@@ -108,11 +108,12 @@ VIEW_CORNERS := ss ff tt
 # equivalence of the placed netlist with the RTL
 EQUIVALENCE_STAGE := 5_place
 CLOCK_PORTS := clk_core clk_ring
+RESET_PORTS := rst_core_n rst_ring_n
 SCAN_HELD := scan_en
 SCAN_OUTPUTS := scan_out
 
 # floorplan and scan targets of the placed top, then the faulty layouts that the check must fail
-FLOORPLAN_CHECK = python3 scripts/check_top_floorplan.py --def $(BUILD)/5_place.def \
+FLOORPLAN_CHECK = python3 scripts/check_top_floorplan.py --def $(CHECK_DEF) \
   --settings flow/$(DESIGN).mk --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
   && python3 tests/cases/top_floorplan_faults.py
 

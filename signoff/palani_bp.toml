@@ -51,12 +51,6 @@ scheme = "qualified"
 from = ["u_sync.u_config_sender.bundle", "u_sync.u_status_sender.bundle"]
 reason = "bundles held from one request toggle to the next and captured behind the receiver's synchronized request"
 
-[[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["rst_core_n", "rst_ring_n"]
-reason = "in shift the synchronizers' first stages take their scan inputs, and every chain stays in one clock domain"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
@@ -64,6 +58,8 @@ stage = "layout"
 reason = "the top's chains 0 to 4 are stitched after placement, and scan_en selects them"
 
 [power]
+# each partition's power from its own sign-off run on the workload
+macro_mw.view_engine = 47.6
 # Each rail's bumps lie on a 50 um grid, VDD from (12.5, 12.5) um and VSS 25 um east of each. A bump
 # feeds the M9 strap under its 16 um pad, taken every 2 um along the pad.
 sources.VDD = [
@@ -154,3 +150,17 @@ sources.VSS = [
   ["M9", 337.5, 204.5], ["M9", 337.5, 206.5], ["M9", 337.5, 208.5], ["M9", 337.5, 210.5], ["M9", 337.5, 212.5], ["M9", 337.5, 214.5], ["M9", 337.5, 216.5], ["M9", 337.5, 218.5], ["M9", 337.5, 220.5],
   ["M9", 337.5, 254.5], ["M9", 337.5, 256.5], ["M9", 337.5, 258.5], ["M9", 337.5, 260.5], ["M9", 337.5, 262.5], ["M9", 337.5, 264.5], ["M9", 337.5, 266.5], ["M9", 337.5, 268.5], ["M9", 337.5, 270.5]
 ]
+
+# the project's own checks, each shown to fail on a planted fault
+[[fault]]
+name = "four_state_lost_reset"
+patch = "tests/cases/four_state_lost_reset.patch"
+command = "make DESIGN=palani_bp four-state"
+says = "four-state: FAIL"
+
+[[fault]]
+name = "scan_chain_mixes_clocks"
+build = "python3 tests/cases/scan_chain_faults.py --write swap_domains build/palani_bp/8_final.v"
+command = "make DESIGN=palani_bp scan-shift"
+says = "chain mixes clocks"
+needs = ["build/palani_bp/8_final.v", "build/view_engine/8_final.v"]

@@ -49,3 +49,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the four chains are stitched by location after global placement, and scan_en selects them"
+
+# the project's own checks, each shown to fail on a planted fault
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/cases/scan_chain_faults.py --write cut_link build/view_engine/8_final.v"
+command = "make DESIGN=view_engine scan-shift"
+says = "cut: the input of"
+needs = ["build/view_engine/8_final.v"]
+
+[[fault]]
+name = "floorplan_rotated_sram"
+build = "tests/cases/rotated_macro.sh build/view_engine/5_place.def build/view_engine/5_place.def.rotated && mv build/view_engine/5_place.def.rotated build/view_engine/5_place.def"
+command = "make -o build/view_engine/5_place.def DESIGN=view_engine check"
+says = "only R0 and MY are allowed"
+needs = ["build/view_engine/5_place.def"]

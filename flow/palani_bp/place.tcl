@@ -167,3 +167,4 @@ detailed_placement
 check_placement
 
 save_design 5_place
+write_verilog -remove_cells $::env(TAP_CELL) $::env(BUILD)/5_place.v

@@ -147,7 +147,7 @@ line $summary "scan_en tree: $buffers buffers, $sinks sinks, largest fanout $lar
 
 # static drop
 # An estimate at the typical corner with the flow's cell powers, each partition taken at
-# ENGINE_POWER_MW until its own run gives its power. Each bump feeds the M9 strap under its 16 um
+# ENGINE_POWER_MW. Each bump feeds the M9 strap under its 16 um
 # pad: VDD at 12.5 um + 50 um in both directions, VSS 25 um east of each.
 if {$mode eq "func"} {
   set_layer_rc -layer M8 -resistance 8.4e-3

@@ -1,0 +1,32 @@
+#!/bin/bash
+set -euo pipefail
+
+cd "$(dirname "$0")/.."
+export TMPDIR=/tmp
+threads=${CI_THREADS:-8}
+
+# function: lock, descriptions, bench, coverage and mutants
+.ci/signoff_only.sh signoff/palani_bp.toml build/ci/function --only lock,design,bench,coverage,mutants
+.ci/signoff_only.sh signoff/view_engine.toml build/ci/engine_design --only lock,design
+
+# partition: placement, floorplan and scan check, equivalence, early sign-off
+make DESIGN=view_engine THREADS=$threads place
+make DESIGN=view_engine THREADS=$threads report
+make DESIGN=view_engine check
+rotated=$(tests/cases/rotated_macro.sh build/view_engine/5_place.def build/ci/rotated_macro.def)
+if make DESIGN=view_engine check CHECK_DEF=$rotated; then
+  echo "ci: the floorplan check passed a layout with a rotated SRAM"
+  exit 1
+fi
+make DESIGN=view_engine THREADS=$threads equivalence
+.ci/signoff_only.sh signoff/view_engine.toml build/ci/engine_early --early build/view_engine/5_place.def
+
+# the partition's views, which the top places
+make DESIGN=view_engine THREADS=$threads views
+
+# top: placement, floorplan and scan check, equivalence, early sign-off
+make DESIGN=palani_bp THREADS=$threads place
+make DESIGN=palani_bp THREADS=$threads report
+make DESIGN=palani_bp check
+make DESIGN=palani_bp THREADS=$threads equivalence
+.ci/signoff_only.sh signoff/palani_bp.toml build/ci/top_early --early build/palani_bp/5_place.def
