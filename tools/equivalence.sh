@@ -1,6 +1,7 @@
 #!/bin/sh
 set -eu
 folder=$1 top=$2 netlist=$3 stages=$4 rtl=$5 libs=$6 clocks=$7 held=$8 scan_outputs=$9
+resets=${10:-}
 GATESYN=${GATESYN:-gatesyn}
 EQCHECK=${EQCHECK:-eqcheck}
 THREADS=${THREADS:-4}
@@ -12,10 +13,15 @@ real=$(cd "$folder" && pwd -P)
 rm -rf "$real/in" "$real/pass"
 mkdir -p "$real/in"
 
+# the job runs in its own folder, so libraries are given by their real paths
+real_libs=""
 lib_options=""
 for lib in $libs; do
+  lib=$(readlink -f "$lib")
+  real_libs="$real_libs $lib"
   lib_options="$lib_options --lib $lib"
 done
+libs=$real_libs
 port_options=""
 for port in $scan_outputs; do
   port_options="$port_options --remove-port $port"
@@ -44,6 +50,23 @@ constants=""
 for port in $held; do
   constants="${constants:+$constants, }$port: 0"
 done
+# active-low resets held for a few ticks at the start. With two clocks, glitches and
+# crossings are left to the crossing checks
+extra=""
+if [ -n "$resets" ]; then
+  reset_map=""
+  for port in $resets; do
+    reset_map="${reset_map:+$reset_map, }$port: 0"
+  done
+  extra="reset: {$reset_map}
+reset_cycles: 3"
+fi
+if [ $(echo $clocks | wc -w) -gt 1 ]; then
+  extra="$extra
+control_rule: off
+crossings: best_effort"
+fi
+
 cat > "$real/job.yaml" <<JOB
 input_paths:
   - ['in/reference.v', 'in/reference.v.boxes']
@@ -60,6 +83,7 @@ hints: ['in/stages']
 threads: $THREADS
 budget_wall_s: 900
 report_json: 'report.json'
+$extra
 JOB
 
 cd "$real"

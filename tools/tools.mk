@@ -4,6 +4,9 @@ EQCHECK ?= eqcheck
 POPPY ?= poppy
 THREADS ?= 4
 
+# scan shift simulation, cell models without timing
+SCAN_SIMULATOR ?= $(POPPY) sim --threads $(THREADS) -nospecify
+
 # a higher price on leakage keeps SLVT cells to the latest paths
 SYNTH_FIGURES ?= leak_price 0.15
 
@@ -42,7 +45,7 @@ $(BUILD)/equivalence/pass: $(BUILD)/equivalence.stamp
 	$(call run_logged,env GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) THREADS=$(THREADS) \
 	  tools/equivalence.sh $(BUILD)/equivalence $(DESIGN) $(BUILD)/$(EQUIVALENCE_STAGE).v \
 	  $(BUILD)/1_synth_stages '$(RTL_FILES)' '$(LIBS_SS) $(MACRO_LIBS)' '$(CLOCK_PORTS)' \
-	  '$(SCAN_HELD)' '$(SCAN_OUTPUTS)',$(LOGS)/equivalence.log)
+	  '$(SCAN_HELD)' '$(SCAN_OUTPUTS)' '$(RESET_PORTS)',$(LOGS)/equivalence.log)
 
 # four-state simulation of the top's RTL from power-up
 .PHONY: four-state
