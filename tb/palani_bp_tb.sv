@@ -279,6 +279,27 @@ module palani_bp_tb;
     end
   endtask
 
+  // holds back the final beat of what is queued and offers it in the given cycle (at once for 0)
+  task automatic offer_final_beat(longint cycle, output longint accepted);
+    load_beat_t final_beat;
+    final_beat = source.load_queue.pop_back();
+    wait_load_drained();
+    #(core_period / 4.0);
+    if (cycle > 0 && core_cycle >= cycle) begin
+      fail($sformatf("loads ran until cycle %0d, past the final beat's cycle %0d", core_cycle, cycle));
+    end
+    while (core_cycle < cycle) begin
+      @(posedge clk_core);
+      #(core_period / 4.0);
+    end
+    source.load_queue.push_back(final_beat);
+    wait_load_drained();
+    accepted = load_accept_cycle;
+    if (cycle > 0 && accepted != cycle) begin
+      fail($sformatf("final beat meant for cycle %0d was taken in cycle %0d", cycle, accepted));
+    end
+  endtask
+
   // resets
   task automatic core_reset_assert();
     @(posedge clk_core);
@@ -534,6 +555,7 @@ module palani_bp_tb;
   task automatic run_passes();
     int gates [5];
     int t;
+    longint completed;
     gates = '{16'h7800, 16'h0c00, 16'h5a00, 16'h1c00, 16'h6e00};
     ring_write(REG_CONFIG, 32'h0000_0101);
     wait_ring_cycles(30);
@@ -558,6 +580,23 @@ module palani_bp_tb;
 
     wait_all_tiles();
     check_core_registers("passes");
+
+    // each pass completes 0 to 3 cycles after the one before it has run, so that issue pauses for each
+    // of those lengths while the accumulators still write back the previous pass
+    source.send_tile(-4, 8, 1, 5, 0, 1);
+    source.send_cardiac_ctrl(0);
+    for (int pass = 0; pass < 5; pass++) begin
+      t = uniform(0, 256);
+      source.gated_scene(0, t, gates[pass]);
+      source.send_pass(0, t);
+      if (pass == 0) begin
+        offer_final_beat(0, completed);
+      end else begin
+        offer_final_beat(completed + 2048 * ENGINE_CYCLES_PER_VOXEL + pass - 1, completed);
+      end
+    end
+    wait_all_tiles();
+    check_core_registers("passes with paced completion");
   endtask
 
   task automatic run_edges();
