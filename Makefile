@@ -139,5 +139,16 @@ scan-shift:
 ci:
 	.ci/flow.sh
 
+# both levels from RTL to GDS, the project's own checks and a whole sign-off run of each,
+# the partition first because the top reads its views
+.PHONY: signoff
+signoff:
+	$(MAKE) DESIGN=view_engine gds views routed_picture
+	$(MAKE) DESIGN=view_engine check scan-shift
+	signoff run signoff/view_engine.toml
+	$(MAKE) DESIGN=palani_bp gds routed_picture
+	$(MAKE) DESIGN=palani_bp check scan-shift four-state flat-timing
+	signoff run signoff/palani_bp.toml
+
 clean:
 	rm -rf $(BUILD)

@@ -121,8 +121,6 @@ FLOORPLAN_CHECK = python3 scripts/check_top_floorplan.py --def $(CHECK_DEF) \
 # Each u_engine_N is linked to the partition's final netlist and parasitics in place of its views.
 export ENGINE_NETLIST := build/view_engine/8_final.v
 export ENGINE_SPEF := build/view_engine/reports/8_final.func.spef
-export FLAT_LEFS := $(TECH_LEF) $(CELL_LEFS) $(filter-out $(ENGINE_VIEWS)/%,$(MACRO_LEFS)) \
-  $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 export FLAT_LIBS_SS := $(LIBS_SS) $(SRAM_LIBS) $(LIB_DIR)/fakeram7_256x32.lib
 export FLAT_LIBS_FF := $(LIBS_FF) $(SRAM_LIBS) $(LIB_DIR)/fakeram7_256x32.lib
 FLAT_TIMING_INPUTS := $(BUILD)/8_final.v $(VIEWS)/$(DESIGN)_ss.lib $(ENGINE_NETLIST) $(ENGINE_SPEF)

@@ -5,15 +5,13 @@ set_thread_count 4
 
 # netlists
 # The partitions' views are left out, so that every u_engine_N links to the partition's own netlist.
-foreach lef $::env(FLAT_LEFS) {
-  read_lef $lef
-}
+# No LEF is read: with LEF the netlist is linked flat, and read_spef -path finds no partition.
 foreach lib $::env(FLAT_LIBS_[string toupper $corner]) {
   read_liberty $lib
 }
 read_verilog $::env(ENGINE_NETLIST)
 read_verilog $::env(BUILD)/8_final.v
-link_design $::env(DESIGN)
+link_design -hier $::env(DESIGN)
 
 # constraints
 set ::clock_tree_built 1
@@ -24,7 +22,11 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
 
 # parasitics of each level
 read_spef $::env(VIEWS)/$::env(DESIGN).spef
-foreach engine [lsort [get_full_name [get_cells u_engine_*]]] {
+set engines {}
+foreach cell [get_cells u_engine_*] {
+  lappend engines [get_full_name $cell]
+}
+foreach engine [lsort $engines] {
   read_spef -path $engine $::env(ENGINE_SPEF)
 }
 

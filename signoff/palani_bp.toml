@@ -58,8 +58,6 @@ stage = "layout"
 reason = "the top's chains 0 to 4 are stitched after placement, and scan_en selects them"
 
 [power]
-# each partition's power from its own sign-off run on the workload
-macro_mw.view_engine = 47.6
 # Each rail's bumps lie on a 50 um grid, VDD from (12.5, 12.5) um and VSS 25 um east of each. A bump
 # feeds the M9 strap under its 16 um pad, taken every 2 um along the pad.
 sources.VDD = [
@@ -164,3 +162,10 @@ build = "python3 tests/cases/scan_chain_faults.py --write swap_domains build/pal
 command = "make DESIGN=palani_bp scan-shift"
 says = "chain mixes clocks"
 needs = ["build/palani_bp/8_final.v", "build/view_engine/8_final.v"]
+
+[[fault]]
+name = "flat_timing_heavy_wires"
+build = "sed -i 's/^[*]C_UNIT 1 PF/*C_UNIT 1 NF/' build/view_engine/reports/8_final.func.spef"
+command = "make -o build/palani_bp/8_final.v -o build/palani_bp/views/palani_bp_ss.lib -o build/view_engine/8_final.v -o build/view_engine/reports/8_final.func.spef DESIGN=palani_bp flat-timing"
+says = "flat timing misses setup"
+needs = ["build/palani_bp/8_final.v", "build/palani_bp/views/palani_bp_ss.lib", "build/palani_bp/views/palani_bp.spef", "build/view_engine/8_final.v", "build/view_engine/reports/8_final.func.spef"]
