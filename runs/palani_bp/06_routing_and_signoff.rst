@@ -1,0 +1,78 @@
+Clock tree, routing and the first sign-off runs of the top
+==========================================================
+
+The placed top of *Top on the partition's own views* was taken through the
+clock tree, routing, fill and GDS on the partition's routed views, written one
+corner a session. The flow repairs against SS, ss_cap and FF with 15 ps of
+setup margin and 8 ps of hold margin, as at the partition.
+
+Stages
+------
+
+=========================  ==========  ===========  =========  =========  ========  ==========  =====
+stage                      WNS SS      WNS ss_cap   TNS SS     hold FF    cells     cell area   SLVT
+=========================  ==========  ===========  =========  =========  ========  ==========  =====
+placement (ideal clocks)   +15.2 ps    +6.7 ps      0          n/a        26,102    4,176.1     6.2%
+clock tree and repair      -22.7 ps    -27.1 ps     -37.7 ps   +8.2 ps    28,935    4,428.8     8.0%
+routed, extracted          +24.9 ps    +28.0 ps     0          +6.5 ps    36,274    4,962.1     9.9%
+=========================  ==========  ===========  =========  =========  ========  ==========  =====
+
+The clock tree of ``clk_core`` reaches the top's registers 555 to 579 ps after
+the port, balanced against the partitions' own insertion delay from their
+views::
+
+  [INFO CTS-0901]  Latency 555.1 - 578.8 ps, skew 23.7 ps, largest slew at a register 49.6 ps, wire 40684 um
+  [INFO CTS-0901]  Latency 226.2 - 229.1 ps, skew 2.9 ps, largest slew at a register 45.8 ps, wire 732 um
+
+Global routing ended with no overflow. Repair at global route inserted 2,765
+buffers for setup and 4,620 for hold on 248 endpoints, whose worst hold slack
+was -21.2 ps (``u_sum.value_q[2][31]``), and the last endpoint repaired was a
+scan input (``u_accum.g_entry[7].entry[106]``). The endpoints were not
+listed one by one. That buffer count is high for 21 ps, and the next pass must
+find which paths take it.
+Detailed routing closed with 0 violations.
+
+Flat timing
+-----------
+
+``make DESIGN=palani_bp flat-timing`` links each ``u_engine_N`` to the
+partition's final netlist and reads its parasitics with ``read_spef -path``.
+With LEF read, the netlist was linked flat and ``read_spef -path`` found no
+partition (STA-0276), so the script reads Liberty alone::
+
+  flat func  ss setup WNS     21.0 ps  TNS        0.0 ps
+  flat func  ff hold  WNS      6.5 ps  TNS        0.0 ps
+  flat shift ss setup WNS    748.2 ps  TNS        0.0 ps
+  flat shift ff hold  WNS      6.5 ps  TNS        0.0 ps
+
+The script stops with an error on a negative slack. It has not yet been seen
+to fail on a bad input.
+
+First whole sign-off run
+------------------------
+
+The first whole run of ``signoff/palani_bp.toml`` (commit 41ad5a2 with the
+top flow of that day) passed lock, design, bench, coverage, mutants, size,
+equiv, rtl, structure, grid, placement, macros, power, electrical, parasitics,
+slack, corners, clocks, sdc, constrained and exceptions, and failed four
+checks:
+
+=============  ==================================================  ====================================
+check          cause                                               fix
+=============  ==================================================  ====================================
+crossings      the shift-mode reset entry matched no crossing      entry removed
+gatesim        the partition's spacing assertion fired at time 0   assertion starts at the first reset
+               from random start states
+lvs, drc       the GDS merge placed the mirrored south partitions  merge moves them to the DEF places
+               one partition height too low
+ir             5.27% on VDD, 4.78% on VSS at the partitions'       open, see below
+               centres
+=============  ==================================================  ====================================
+
+The drop analysis draws each partition's whole current at one node near its
+centre: ``ir/VDD.voltage.csv`` holds one node for each partition, and the
+largest currents in ``ir/VDD.current.csv`` converge there (12.9 mA in one M8
+segment at (313.1, 219.2) um). In the layout that current enters through the
+partition's 36 M5 straps of each rail and the top's M6 straps across them.
+The flow's own estimate, with each partition at 48 mW, gave 1.24% on VDD and
+1.85% on VSS.
