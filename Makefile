@@ -143,11 +143,11 @@ ci:
 # the partition first because the top reads its views
 .PHONY: signoff
 signoff:
-	$(MAKE) DESIGN=view_engine gds views routed_picture
+	$(MAKE) DESIGN=view_engine gds views routed_picture report STAGE=8_final
 	$(MAKE) DESIGN=view_engine check scan-shift
 	signoff run signoff/view_engine.toml
-	$(MAKE) DESIGN=palani_bp gds routed_picture
-	$(MAKE) DESIGN=palani_bp check scan-shift four-state flat-timing
+	$(MAKE) DESIGN=palani_bp gds routed_picture report STAGE=8_final
+	$(MAKE) DESIGN=palani_bp check scan-shift four-state flat-timing CHECK_DEF=build/palani_bp/8_final.def
 	signoff run signoff/palani_bp.toml
 
 clean:

@@ -27,9 +27,14 @@ views::
 Global routing ended with no overflow. Repair at global route inserted 2,765
 buffers for setup and 4,620 for hold on 248 endpoints, whose worst hold slack
 was -21.2 ps (``u_sum.value_q[2][31]``), and the last endpoint repaired was a
-scan input (``u_accum.g_entry[7].entry[106]``). The endpoints were not
-listed one by one. That buffer count is high for 21 ps, and the next pass must
-find which paths take it.
+scan input (``u_accum.g_entry[7].entry[106]``). Over the tree and routing
+stages the top holds 7,306 delay cells (HB1 to HB4). Counted from the final
+netlist, they feed 2,584 scan inputs (SI), 327 data inputs (D) and about 400
+other pins, so most of them pad the shift path from one chain flop to the
+next. The chains are stitched by location before the tree, and the tree's
+registers lie up to 107 ps apart by the timer (CTS-0928), so neighbours on a
+chain often sit on branches of different latency. Stitching the chains again
+after the tree, by clock branch, is the next step to cut them.
 Detailed routing closed with 0 violations.
 
 Flat timing

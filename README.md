@@ -32,8 +32,8 @@ Open items:
 - The top's static drop, as above.
 - The kit update (the partition still holds 9,602 cells that the update
   bans) is not yet taken.
-- Repair at the top's global route inserts 4,620 hold buffers for 248
-  endpoints, which has not been traced to its paths.
+- The top holds 7,306 hold delay cells, most of them on the scan inputs of
+  chain flops whose neighbours sit on clock branches of different latency.
 - Mutant survivors that no port shows are answered in `tb/README.rst`.
 
 ## Targets and results
