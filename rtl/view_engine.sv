@@ -90,12 +90,13 @@ module view_engine (
   end
 
   // the projection takes a voxel at most once every CYCLES cycles. The check starts at the
-  // first reset, because the pipeline may power up in any state. reset_seen feeds only the
-  // assertion, so synthesis leaves no cell for it
+  // first edge that sees the reset at the pin and in its register, because the pipeline and
+  // the register may power up in any state. reset_seen feeds only the assertion, so
+  // synthesis leaves no cell for it
   bit reset_seen = 1'b0;
 
   always_ff @(posedge clk_core) begin
-    if (reset_n === 1'b0) begin
+    if (rst_n === 1'b0 && reset_n === 1'b0) begin
       reset_seen <= 1'b1;
     end
   end
