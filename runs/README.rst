@@ -57,7 +57,7 @@ setup and FF for hold, with the flow's raised-capacitance corner (ss_cap):
      - 32,158
      - 4,294.6
      - 5.8%
-   * - sign-off (whole run, 41ad5a2)
+   * - sign-off (whole run, RTL 9867681)
      - +82.6
      - n/a
      - 0
