@@ -116,6 +116,16 @@ Stages of the run at commit ca6251e, on the partition's views:
      - 36,274
      - 4,962.1
      - 9.9%
+   * - sign-off (whole run, RTL 9867681)
+     - +67.2
+     - n/a
+     - 0
+     - +5.6
+     - n/a
+     - clean
+     - 36,274
+     - 4,962.1
+     - 9.9%
    * - flat timing (both levels' netlists and parasitics)
      - +21.0
      - n/a

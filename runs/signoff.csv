@@ -14,7 +14,7 @@ palani_bp,hold_slack_ns,0.005646
 palani_bp,max_delays_ns,0.9375
 palani_bp,pass_efficiency,1
 palani_bp,period_ns,0.9375
-palani_bp,power_mw,233.487
+palani_bp,power_mw,233.435
 palani_bp,setup_slack_ns,0.06717
 palani_bp,synth_cells,20376
 palani_bp,timed_endpoints,30488

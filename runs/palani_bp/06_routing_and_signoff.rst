@@ -74,10 +74,42 @@ ir             5.27% on VDD, 4.78% on VSS at the partitions'       open, see bel
                centres
 =============  ==================================================  ====================================
 
-The drop analysis draws each partition's whole current at one node near its
-centre: ``ir/VDD.voltage.csv`` holds one node for each partition, and the
-largest currents in ``ir/VDD.current.csv`` converge there (12.9 mA in one M8
-segment at (313.1, 219.2) um). In the layout that current enters through the
-partition's 36 M5 straps of each rail and the top's M6 straps across them.
-The flow's own estimate, with each partition at 48 mW, gave 1.24% on VDD and
-1.85% on VSS.
+Second and third whole runs
+---------------------------
+
+The second run (with the GDS merge and crossing fixes) passed crossings, lvs
+and drc, and gate-level runs of the synthesized netlist, but two of the
+three random starts of the final netlist still stopped at 2 ns on the
+partition's spacing assertion: the registered reset had powered up low while
+the pin was high. The assertion now starts at an edge that sees the reset at
+both (commit 9867681, RTL frozen there), and the partition's own whole run
+passed again on that RTL.
+
+The third run, on commit 9867681, passed 29 checks with ir alone open::
+
+  OPEN  ir           0 of 2 items passed, 2554 s
+          fail drop/VDD: 5.2723 % (at most 2), 36.9 mV at u_engine_1 (328.215, 219.376)
+          fail drop/VSS: 4.7813 % (at most 2), 33.5 mV at u_engine_1 (328.023, 219.368)
+  PASS  faults       3 of 3 items passed, 184 s
+  SIGNOFF OPEN palani_bp (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, record
+
+Setup slack is +67.2 ps and hold slack +5.6 ps over every mode and corner,
+and the 126,242 cells of both levels route with no violation. The planted
+faults of the four-state run, the scan shift and flat timing each failed
+their check, as they should.
+
+Static drop
+-----------
+
+Each partition draws 47.6 mW from the top's grid. In ``ir/VDD.current.csv``
+of the third run the largest currents near ``u_engine_1`` run along the M8
+straps towards the M9 strap at x = 312.5 um (12.9 mA in one M8 segment at
+(313.1, 219.2) um), so the M8 straps at 12.5 um and the M9 straps at 50 um a
+rail, each 1.6 um wide, carry the partitions' current too far. The flow's own
+estimate read 1.24% on VDD and 1.85% on VSS, because it takes M8 and M9 at a
+lower resistance than sign-off does, so the mesh was sized on too low a
+figure. The rules allow straps of at most 2.0 um on M8 and M9, so the fix is
+more straps, not wider ones. An earlier version of the pending row blamed the
+analysis for drawing each partition's current at one node. The current file
+shows it spread over the partition's straps and the top's M5 to M8, so the
+row now names the mesh.

@@ -20,10 +20,9 @@ versions).
 ## Status
 
 Both levels reach GDS. The partition `view_engine` passes a whole sign-off
-run. The top `palani_bp` has not passed one yet: its static drop reads
-5.3% on VDD against 2.0%, which the pending list holds as a tool item (see
-`signoff/pending`), and its second whole run is recorded below. Nothing here
-is signed off until `signoff run` prints SIGNOFF PASS for both levels.
+run (SIGNOFF PASS). The top `palani_bp` passes every check but the static
+drop, which reads 5.27% on VDD against 2.0% (SIGNOFF OPEN, the item stands
+in `signoff/pending`). The top is therefore not signed off.
 
 RTL freeze: the RTL is frozen at commit 9867681. From there on, an RTL change
 needs a reason from a report, a review or a failing test, written in its
@@ -31,7 +30,8 @@ commit.
 
 Open items:
 
-- The top's static drop, as above.
+- The top's static drop, as above. The M8 and M9 mesh needs more straps over
+  the partitions; no attempt has been signed off yet.
 - The kit update (the partition still holds 9,602 cells that the update
   bans) is not yet taken.
 - The top holds 7,306 hold delay cells, most of them on the scan inputs of
@@ -45,13 +45,13 @@ otherwise. Slack is the worst over every mode and corner that sign-off times.
 
 | target | limit or goal | view_engine | palani_bp | source |
 |---|---|---|---|---|
-| clock `clk_core` | 0.9375 ns (1.0667 GHz) | setup +82.6 ps, hold +9.6 ps | setup +67.2 ps, hold +5.6 ps | whole runs: partition at 9867681, top TOP_RUN |
+| clock `clk_core` | 0.9375 ns (1.0667 GHz) | setup +82.6 ps, hold +9.6 ps | setup +67.2 ps, hold +5.6 ps | whole runs at 9867681 |
 | flat timing across both levels | no negative slack | | setup +21.0 ps (SS), hold +6.5 ps (FF) | `make DESIGN=palani_bp flat-timing` at ca6251e |
 | voxel-view updates a cycle | at least 1.267 | | 2.0 | bench workload run, sign-off goals |
 | pass efficiency | at least 0.95 | | 1.0 | sign-off goals |
 | cells at synthesis | 26,000 / 14,000 (estimates) | 26,473 | 20,376 | sign-off size |
-| cells over all levels | about 118,000 | | 126,242 | sign-off size, TOP_RUN |
-| static drop | 0.5% / 2.0% | 0.30% | 5.27% VDD, 4.78% VSS (pending, tool) | sign-off ir |
+| cells over all levels | about 118,000 | | 126,242 | sign-off size |
+| static drop | 0.5% / 2.0% | 0.30% | 5.27% VDD, 4.78% VSS (pending) | sign-off ir |
 | engine latency | at most 34 cycles | 30 | | `bp_pkg` |
 | SLVT share | near 25% at most | 5.8% | 9.9% | `make report STAGE=8_final` |
 | banned cells for the kit update | 0 after the update | 9,602 | 0 | `make report STAGE=8_final` |
