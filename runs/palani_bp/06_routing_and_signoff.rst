@@ -105,11 +105,28 @@ Each partition draws 47.6 mW from the top's grid. In ``ir/VDD.current.csv``
 of the third run the largest currents near ``u_engine_1`` run along the M8
 straps towards the M9 strap at x = 312.5 um (12.9 mA in one M8 segment at
 (313.1, 219.2) um), so the M8 straps at 12.5 um and the M9 straps at 50 um a
-rail, each 1.6 um wide, carry the partitions' current too far. The flow's own
-estimate read 1.24% on VDD and 1.85% on VSS, because it takes M8 and M9 at a
-lower resistance than sign-off does, so the mesh was sized on too low a
-figure. The rules allow straps of at most 2.0 um on M8 and M9, so the fix is
+rail, each 1.6 um wide, carry the partitions' current too far. The mesh was
+sized on the flow's own estimate, 1.24% on VDD and 1.85% on VSS, which sets
+M8 and M9 with set_layer_rc where sign-off takes the kit's values. The rules allow straps of at most 2.0 um on M8 and M9, so the fix is
 more straps, not wider ones. An earlier version of the pending row blamed the
 analysis for drawing each partition's current at one node. The current file
 shows it spread over the partition's straps and the top's M5 to M8, so the
 row now names the mesh.
+
+Attempts on the mesh
+~~~~~~~~~~~~~~~~~~~~
+
+Each attempt was laid out from the same placement scripts with only the top's
+strap pitches changed, and judged with ``signoff run --only power,ir``. None
+was adopted, because none met the limit and no whole run was repeated on it.
+
+=====================================================  =========  =========  ==============
+mesh                                                   VDD        VSS        routed WNS SS
+=====================================================  =========  =========  ==============
+committed: M6 5.4, M7 10.8, M8 12.5, M9 50 um a pair   5.27%      4.78%      +24.9 ps
+1: M8 6.25 and M9 10 um a pair                          3.95%      3.36%      +2.8 ps
+=====================================================  =========  =========  ==============
+
+Doubling M8 and putting an M9 strap pair every 10 um took a quarter off the
+drop. The M9 pitch of 10 um keeps a strap of each rail under the centre of
+every bump pad, so the feed points stay as they are.
