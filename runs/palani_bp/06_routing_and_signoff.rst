@@ -125,8 +125,12 @@ mesh                                                   VDD        VSS        rou
 =====================================================  =========  =========  ==============
 committed: M6 5.4, M7 10.8, M8 12.5, M9 50 um a pair   5.27%      4.78%      +24.9 ps
 1: M8 6.25 and M9 10 um a pair                          3.95%      3.36%      +2.8 ps
+2: as 1, with M6 2.7 and M7 5.4 um a pair               2.53%      2.06%      +3.4 ps
 =====================================================  =========  =========  ==============
 
 Doubling M8 and putting an M9 strap pair every 10 um took a quarter off the
 drop. The M9 pitch of 10 um keeps a strap of each rail under the centre of
-every bump pad, so the feed points stay as they are.
+every bump pad, so the feed points stay as they are. Halving the M6 and M7
+pitches as well brought the drop to 2.53% on VDD, still over the limit, with
+routed setup slack of +3.4 ps at SS in the flow's own report. The rest of
+sign-off was not run on either attempt.

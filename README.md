@@ -30,8 +30,9 @@ commit.
 
 Open items:
 
-- The top's static drop, as above. The M8 and M9 mesh needs more straps over
-  the partitions; no attempt has been signed off yet.
+- The top's static drop, as above. Two denser meshes read 3.95% and 2.53%
+  on VDD with `--only power,ir` and were not adopted (see the top's run
+  record on routing and sign-off).
 - The kit update (the partition still holds 9,602 cells that the update
   bans) is not yet taken.
 - The top holds 7,306 hold delay cells, most of them on the scan inputs of
