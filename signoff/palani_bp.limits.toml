@@ -82,3 +82,8 @@ min = 1.267                         # 95% of 4/3, the lowest accepted rate
 figure = "pass_efficiency"
 value = "bench_updates_per_cycle * bench_cycles_per_voxel / 4"
 min = 0.95                          # window reloads hide under the pass
+
+# outline at RTL freeze: 1.3:1 around the 2 x 2 partition array, channels and keep-out (die 379.674 x 292.140 um)
+[[goal]]
+figure = "die_area_um2"
+max = 110919.0

@@ -27,3 +27,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze: 1.4:1 at 52% starting utilization (die 97.254 x 135.270 um)
+[[goal]]
+figure = "die_area_um2"
+max = 13156.0
