@@ -10,6 +10,9 @@ module palani_bp_tb;
   localparam real RING_PHASE = 3.217;
   localparam int MAX_MESSAGES = 25;
 
+  // core cycles from the load of the CONFIG copy to the first voxel beat of a tile that waited for run
+  localparam longint CONFIG_TO_FIRST_BEAT = 48;
+
   // ports
   logic clk_core;
   logic rst_core_n;
@@ -115,6 +118,36 @@ module palani_bp_tb;
     ring_reset_history <= {ring_reset_history[0], rst_ring_n === 1'b1};
     if (!ring_reset_history[1]) begin
       ring_armed <= 1'b1;
+    end
+  end
+
+  // configuration handshake, edge for edge as in the crossing, for the core cycles in which the copy of CONFIG
+  // loads (it runs free, one round trip after another)
+  bit config_request = 1'b0;
+  bit [1:0] config_acknowledge_sync = '0;
+  bit [1:0] config_request_sync = '0;
+  bit config_acknowledge = 1'b0;
+  longint config_load_cycles [$];
+
+  always @(posedge clk_ring) begin
+    config_acknowledge_sync <= {config_acknowledge_sync[0], config_acknowledge};
+    if (!ring_reset_history[1]) begin
+      config_request <= 1'b0;
+    end else if (config_acknowledge_sync[1] == config_request) begin
+      config_request <= ~config_request;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    config_request_sync <= {config_request_sync[0], config_request};
+    if (!core_reset_history[1]) begin
+      config_acknowledge <= 1'b0;
+    end else if (config_request_sync[1] != config_acknowledge) begin
+      config_acknowledge <= ~config_acknowledge;
+      config_load_cycles.push_back(core_cycle);
+      if (config_load_cycles.size() > 8) begin
+        void'(config_load_cycles.pop_front());
+      end
     end
   end
 
@@ -712,6 +745,9 @@ module palani_bp_tb;
     logic [31:0] errors_before;
     logic [31:0] errors_after;
     int sent_before;
+    int started;
+    longint start;
+    bit copy_loaded;
     int read_only [6];
     int unknown [4];
     read_only = '{REG_ID, REG_STATUS, REG_TILES_DONE, REG_OUTSIDE_COUNT, REG_RING_FRAMES, REG_RING_ERRORS};
@@ -807,7 +843,19 @@ module palani_bp_tb;
     end
     wait_ring_cycles(30);
     ring_expect(REG_STATUS, 32'h9, 32'hf, "STATUS with a tile held");
+    started = tile_first_cycle.size();
     ring_write(REG_CONFIG, 32'h0000_0301);
+    wait (tile_first_cycle.size() > started);
+
+    // the held tile starts in a cycle in which the copy loads, never while the bundle may change
+    start = tile_first_cycle[started] - CONFIG_TO_FIRST_BEAT;
+    copy_loaded = 1'b0;
+    foreach (config_load_cycles[i]) begin
+      copy_loaded |= config_load_cycles[i] == start;
+    end
+    if (!copy_loaded) begin
+      fail($sformatf("the held tile started in cycle %0d, in which the copy of CONFIG does not load", start));
+    end
     wait_all_tiles();
     check_core_registers("after run");
   endtask
