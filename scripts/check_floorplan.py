@@ -148,7 +148,8 @@ def check_outline(check, design, macros, sites, args):
         if master is None:
             check.expect(False, f"{unescape(name)}: master {component['master']} is in no LEF")
             continue
-        if "WELLTAP" in master["class"] or "ENDCAP" in master["class"]:
+        # fill and decap hold no logic, so utilization leaves them out and keeps the taps
+        if "SPACER" in master["class"]:
             continue
         cell_area += master["width"] * master["height"]
     utilization = 100 * cell_area / (width * height)

@@ -64,3 +64,10 @@ build = "tests/cases/rotated_macro.sh build/view_engine/5_place.def build/view_e
 command = "make -o build/view_engine/5_place.def DESIGN=view_engine check"
 says = "only R0 and MY are allowed"
 needs = ["build/view_engine/5_place.def"]
+
+[[fault]]
+name = "floorplan_crowded_core"
+build = "tests/cases/crowded_core.sh build/view_engine/5_place.def build/view_engine/5_place.def.crowded && mv build/view_engine/5_place.def.crowded build/view_engine/5_place.def"
+command = "make -o build/view_engine/5_place.def DESIGN=view_engine check"
+says = "the target is 52.0% within"
+needs = ["build/view_engine/5_place.def"]
