@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and reported
 the faults they could show, each with its failing case, and the plan was
-fixed before design began. Cases found later are added as C1 and C2.
+fixed before design began. Cases found later are added as C1 and C2, and
+C3 and C4 come from a review of the landed testbench and floorplan check.
 Testbench runs are runs of the top-level testbench.
 
 .. list-table::
@@ -152,3 +153,33 @@ Testbench runs are runs of the top-level testbench.
        a NOP and restarts at a TILE. The voxel receiver keeps the last 512
        beats ending at ``vox_last``.
      - testbench runs ``core_reset`` and ``protocol``
+   * - C3 Configuration copy loaded outside its capture goes unseen
+     - With the receiver's copy gate enabled in every cycle (``~rst_n`` taken
+       as 1 in ``u_sync.u_config_receiver``, a mutant of the sign-off draw),
+       the copy followed the ring's bundle and the core took each CONFIG two
+       ``clk_core`` cycles before the synchronized request, from a bundle
+       that may change in that cycle. All 11 testbench runs passed, because
+       the specification bounds the crossing only by one round trip.
+     - serious
+     - The testbench runs a cycle model of the configuration handshake. The
+       tile that waits for ``run`` must show its first voxel beat exactly
+       48 cycles after a cycle in which the copy loads. The RTL is
+       unchanged.
+     - testbench run ``ring``. The mutant on a copy of the RTL fails
+       ``ring`` alone. Sign-off mutants at 497cd73 read 30 of 30 in the
+       whole draw (29 at 9867681) and 18 of 20 in control logic.
+   * - C4 Partition floorplan check counts fill cells in utilization
+     - On the final layout the check read 97.0% and failed against 52%
+       within 6 points, because it counted the filler cells and left out
+       the taps. The Floorplan section of the specification counts cells and
+       SRAMs over the core.
+     - minor
+     - Standard cells, taps and SRAMs are counted, and every cell of class
+       CORE SPACER (fill and decap) is left out. At 4acf81a the placed
+       layout reads 53.8% and the final one 56.7%. The difference of 2.9
+       points (366 um\ :sup:`2`) is the net area of the cells that the tree
+       and repair added (5,626 cells), removed (1,750) and resized.
+     - ``make DESIGN=view_engine check`` on the placed and final layouts,
+       and the planted fault ``floorplan_crowded_core`` (every second gate
+       outside the scan chains placed twice, 62.8%), which fails it in the
+       partition's sign-off faults check at 4acf81a
