@@ -152,3 +152,21 @@ signoff:
 
 clean:
 	rm -rf $(BUILD)
+
+# the kit update, applied to a copy of the installed platform that the ECO reads as its
+# PLATFORM_DIR. The copy is made again when the script or the update's settings change.
+# Its path is absolute because the GDS merge resolves relative LEF paths elsewhere and then
+# writes a layout without vias
+.PHONY: kit
+KIT_SOURCE := $(FLOW_HOME)/platforms/asap7
+KIT_DIR := $(abspath build/kit/asap7_update)
+KIT_CAPACITANCE := M1=1.10 M2=1.10 M3=1.10 M4=1.10 M5=1.10 M6=1.06 M7=1.06 signal=1.10 clock=1.10
+kit: $(KIT_DIR)/KIT_UPDATE
+build/kit/update.stamp: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum scripts/kit_update.py; echo '$(KIT_SOURCE) $(BANNED_CELLS) $(KIT_CAPACITANCE)'; } | sha256sum > $@.next
+	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
+$(KIT_DIR)/KIT_UPDATE: build/kit/update.stamp
+	@rm -rf $(KIT_DIR)
+	python3 scripts/kit_update.py --source $(KIT_SOURCE) --output $(KIT_DIR) --banned '$(BANNED_CELLS)' \
+	  --capacitance $(KIT_CAPACITANCE) --jobs $(THREADS)
