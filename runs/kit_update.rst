@@ -165,3 +165,73 @@ Open points
   frozen layout read with them leaves those instances without timing until
   they are replaced.
 - No timing, power or sign-off run has used the copy yet.
+
+ECO targets
+-----------
+
+``scripts/check_eco.py`` holds an ECO'd DEF to the ECO targets against the
+frozen DEF of the same level. It reads ``BANNED_CELLS`` from the level's
+settings and the class of every master from the LEF files, and sorts
+instances as the flow's reports do: a ``BLOCK`` is a macro or partition, a
+``WELLTAP`` or ``ENDCAP`` a tap, a ``CORE SPACER`` fill, and the rest are
+standard cells. Both DEFs are streamed and read only as far as their
+components and pins, so the top's 180 MB DEF takes 17 s and 33 MB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - rule
+   * - banned instances
+     - none left among the standard cells
+   * - resized and added
+     - at most 4% of the frozen level's standard cells, macros and
+       partitions (fill and taps count in neither the changes nor the basis)
+   * - SLVT share
+     - at most 32% of the standard cells whose master ends in ``_SL``
+   * - macros and partitions
+     - same master, location and orientation
+   * - ports
+     - same shapes, layers and positions
+   * - outline
+     - same ``DIEAREA`` and units
+
+A replacement keeps the name of the banned instance. A cell that a
+replacement adds is named after the banned instance with a suffix
+(``NAME_output``) and counts with the replacement, because 1,737 of the
+partition's 9,602 banned instances have no other master of the same
+function in the kit (``OAI322xp33``, ``AOI222xp33``, ``A2O1A1Ixp33`` and 21
+more). Resized means the same name on another master, and added means a new
+name.
+
+Against itself, the partition's final DEF (commit 6b898f9) gives 32,158
+cells, 8 macros, 2,439 taps, 181,872 fill, SLVT 5.8% and one miss, as the
+flow's report of ``8_final`` does::
+
+  FAIL 9602 banned instances left
+
+The top's final DEF against itself passes with 36,274 cells, 10 macros and
+partitions, and SLVT 9.9%.
+
+``tests/cases/eco_faults.py`` writes damaged copies of the partition's final
+DEF and passes only when each gets exactly its own verdict. The clean copy
+replaces every banned cell, with a buffer named ``NAME_output`` beside the
+1,737 that have no same-function master, and must pass::
+
+  refused frozen_itself: FAIL 9602 banned instances left
+  passed clean: PASS every ECO target
+  refused banned_kept: FAIL 1 banned instances left
+  refused added_buffers: FAIL 5.00% of instances resized or added, over 4%
+  refused resized_cells: FAIL 5.00% of instances resized or added, over 4%
+  refused moved_macro: FAIL 1 macros or partitions moved, reoriented, added or removed
+  refused turned_macro: FAIL 1 macros or partitions moved, reoriented, added or removed
+  refused moved_port: FAIL 1 ports moved, added or removed
+  refused slvt: FAIL SLVT 35.0% of cells, over 32%
+  refused truncated: ECO check cannot run: section COMPONENTS is not closed
+  refused missing: ECO check cannot run: cannot read build/kit/eco_faults/missing.def: No such file or directory
+
+A first version of the resized case took the replacements of banned cells
+for resizes, and one of the moved port looked for ``PLACED`` where the
+flow's pins are ``FIXED``. Both passed the check until the copies were
+mended. The check has not been run on a partition moved at the top, which
+takes the same path as a moved SRAM.
