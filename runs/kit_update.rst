@@ -204,7 +204,8 @@ function in the kit (``OAI322xp33``, ``AOI222xp33``, ``A2O1A1Ixp33`` and 21
 more). Resized means the same name on another master, and added means a new
 name.
 
-Against itself, the partition's final DEF (commit 6b898f9) gives 32,158
+The check at commit a10180d, run on the partition's frozen final DEF
+(``build/view_engine/8_final.def``) against itself, gives 32,158
 cells, 8 macros, 2,439 taps, 181,872 fill, SLVT 5.8% and one miss, as the
 flow's report of ``8_final`` does::
 
