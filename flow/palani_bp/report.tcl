@@ -96,6 +96,10 @@ foreach inst [$block getInsts] {
 line $summary [format "cells %d (scan flops %d), area %.1f um2" $cells $flops $area]
 line $summary [format "SLVT %d cells, %.1f%%" $slvt [expr {100.0 * $slvt / $cells}]]
 line $summary "banned after the kit update ($::env(BANNED_CELLS)): $banned"
+if {$step >= 6} {
+  source scripts/hold_cells.tcl
+  line $summary $hold_cells_line
+}
 
 # outline and use
 set die [$block getDieArea]
