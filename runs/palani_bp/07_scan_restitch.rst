@@ -111,6 +111,14 @@ Checks
 
 The following were run on the layout of bf96ba0:
 
+- ``signoff run --only slack`` on a copy of ``signoff/palani_bp.toml`` whose
+  files point at the new layout (extracted, both modes, SS, FF and TT): PASS,
+  36 of 36 items, setup +59.4 ps and hold +10.5 ps, against +67.2 ps and
+  +5.6 ps in the whole sign-off run of the layout before::
+
+    PASS  slack        36 of 36 items passed, 673 s
+    figures: period_ns=0.9375 setup_slack_ns=0.059407 hold_slack_ns=0.010493
+
 - ``make DESIGN=palani_bp scan-shift`` on the routed netlist: SCAN SHIFT PASS,
   21 chains, 25,112 flops, the top's chains 1,639, 1,639, 1,639, 1,639 and 272
   long.
@@ -123,7 +131,8 @@ The following were run on the layout of bf96ba0:
 
 Not checked: the floorplan and scan check (``make check``) reads the placed
 DEF, so it still sees the placement's chains. The partition was not rebuilt,
-and its 984 hold cells on scan inputs remain. No whole sign-off run was made.
+and its 984 hold cells on scan inputs remain. No whole sign-off run was made,
+so the raised-capacitance corner rests on the flow report alone.
 The remaining 1,523 hold cells at the top end on data inputs and logic pins of
 functional paths, which the stitch cannot reach, so the aim of fewer than
 1,500 hold cells at the top is missed by 154.
