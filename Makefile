@@ -170,3 +170,6 @@ $(KIT_DIR)/KIT_UPDATE: build/kit/update.stamp
 	@rm -rf $(KIT_DIR)
 	python3 scripts/kit_update.py --source $(KIT_SOURCE) --output $(KIT_DIR) --banned '$(BANNED_CELLS)' \
 	  --capacitance $(KIT_CAPACITANCE) --jobs $(THREADS)
+
+# kit update ECO of each level
+include flow/eco.mk

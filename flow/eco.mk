@@ -1,0 +1,43 @@
+# kit update ECO
+# The ECO starts from the frozen routed database of a level and writes its results into
+# build/eco/DESIGN. A second make reads the level's settings again with the updated kit as
+# PLATFORM_DIR, so that every Liberty, LEF, RC and GDS list comes from the kit's copy. The top
+# reads the partition's ECO'd views and layout.
+ECO_KIT = $(KIT_DIR)
+ECO_BUILD := build/eco/$(DESIGN)
+ECO_FROZEN := build/$(DESIGN)/8_final.odb
+ECO_ENGINE := build/eco/view_engine
+
+.PHONY: eco eco-stage
+eco: $(ECO_FROZEN) kit
+	$(if $(SYNTH_BLACKBOXES),$(MAKE) DESIGN=view_engine eco)
+	$(MAKE) DESIGN=$(DESIGN) ECO=1 PLATFORM_DIR=$(ECO_KIT) BUILD=$(ECO_BUILD) \
+	  $(if $(SYNTH_BLACKBOXES),ENGINE_VIEWS=$(ECO_ENGINE)/views MACRO_GDS=$(ECO_ENGINE)/8_final.gds) eco-stage
+
+ifeq ($(ECO),1)
+
+# Each corner's list must hold the three threshold voltages of every group and the
+# sequential library, all from the updated kit. A file that the kit's copy names otherwise
+# would drop out of the list without an error.
+ifeq ($(wildcard $(PLATFORM_DIR)/KIT_UPDATE),)
+$(error the ECO reads $(PLATFORM_DIR), which holds no kit update)
+endif
+ECO_LIBS := $(LIBS_SS) $(LIBS_FF) $(LIBS_TT)
+ifneq ($(words $(filter $(PLATFORM_DIR)/%,$(ECO_LIBS))),39)
+$(error the ECO finds $(words $(filter $(PLATFORM_DIR)/%,$(ECO_LIBS))) of the 39 cell libraries in $(PLATFORM_DIR))
+endif
+
+eco-stage: $(BUILD)/8_final.gds $(REPORTS)/8_final.func.summary.txt $(REPORTS)/8_final.shift.summary.txt views
+
+INPUTS_eco = $(ECO_FROZEN) $(FUNC_SDC) $(REPAIR_SDC) $(STAGE_SCRIPTS) $(wildcard flow/eco/*.tcl) \
+  $(PLATFORM_DIR)/KIT_UPDATE $(ECO_LIBS) flow/eco.mk
+$(BUILD)/eco.stamp: $(ECO_FROZEN)
+
+# the frozen database is copied, never written
+$(BUILD)/8_final.odb: $(BUILD)/eco.stamp
+	@mkdir -p $(LOGS) $(REPORTS)
+	@cp $(ECO_FROZEN) $(BUILD)/frozen.odb
+	$(call run_logged,env ECO_START=$(BUILD)/frozen.odb \
+	  $(LAYPNR) -threads $(THREADS) -no_splash -exit flow/eco/eco.tcl,$(LOGS)/eco.log)
+
+endif

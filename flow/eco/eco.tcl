@@ -1,0 +1,334 @@
+set ::corners {ss ss_cap ff}
+source $::env(FLOW_SCRIPTS)/setup.tcl
+source [file join [file dirname [info script]] replacements.tcl]
+read_db $::env(ECO_START)
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+read_sdc $::env(REPAIR_SDC)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use [concat $::env(DONT_USE_CELLS) $::env(BANNED_CELLS)]
+# sizing may change threshold voltage, which the SLVT share has ample room for
+set_opt_config -keep_sizing_vt 0
+foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+file mkdir $::env(REPORTS)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# master, place and connections of every cell, to find what a round changed
+proc cell_state {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
+  }
+  return $state
+}
+
+proc changed_cells {before} {
+  set changed {}
+  dict for {name state} [cell_state] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+      lappend changed $name
+    }
+  }
+  return $changed
+}
+
+# signal nets of the changed cells, and those that removed cells left
+proc changed_nets {before changed} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach name $changed {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name state} $before {
+    if {[$block findInst $name] ne "NULL"} {
+      continue
+    }
+    foreach {pin net_name} [lindex $state 3] {
+      set net [$block findNet $net_name]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets $net_name $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+# legalization moves the changed cells alone
+proc legalize {changed} {
+  set block [ord::get_db_block]
+  set free [dict create]
+  foreach name $changed {
+    dict set free $name 1
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Routes the nets whose wires were taken out. An ECO's detailed route can stop on a pin
+# without an access point (DRT-1231), on a net that the ECO did not touch, and can leave end
+# of line violations where a changed cell now abuts an unchanged flop. The changed cells
+# beside each violation are legalized again with a site of room on either side, and their
+# nets and those that the violations name are routed again.
+proc route_changes {changed} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set drc $::env(REPORTS)/eco.drc.rpt
+  set options [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -output_drc $drc -verbose 1]
+  for {set attempt 1} {1} {incr attempt} {
+    set failed [catch {detailed_route {*}$options} message]
+    if {$failed && ![string match *DRT-1231* $message]} {
+      error $message
+    }
+    set nets [dict create]
+    set boxes {}
+    if {$failed} {
+      foreach word [split $message " \t\n()\[\],'\""] {
+        set iterm [$block findITerm $word]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+          dict set nets [[$iterm getNet] getName] [$iterm getNet]
+        }
+      }
+    } else {
+      set file [open $drc]
+      set text [read $file]
+      close $file
+      foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+        set net [$block findNet [string map {\\ ""} $name]]
+        if {$net ne "NULL"} {
+          dict set nets [$net getName] $net
+        }
+      }
+      foreach {- x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
+        lappend boxes [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
+      }
+    }
+    if {!$failed && [llength $boxes] == 0} {
+      return
+    }
+    if {[dict size $nets] == 0 || $attempt == 4} {
+      error "detailed route of the ECO does not close after $attempt attempts: [expr {$failed ? $message : "see $drc"}]"
+    }
+
+    set reach [expr {$dbu / 2}]
+    set movers {}
+    foreach name $changed {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set box [$inst getBBox]
+      foreach violation $boxes {
+        lassign $violation x1 y1 x2 y2
+        if {[$box xMin] < $x2 + $reach && [$box xMax] > $x1 - $reach && [$box yMin] < $y2 + $reach && [$box yMax] > $y1 - $reach} {
+          lappend movers $name
+          break
+        }
+      }
+    }
+    puts "route attempt $attempt: [llength $boxes] violations, [llength $movers] changed cells beside them"
+    global_route -start_incremental
+    if {[llength $movers] > 0} {
+      set cells [get_cells $movers]
+      set_placement_padding -instances $cells -left 1 -right 1
+      legalize $movers
+      set_placement_padding -instances $cells -left 0 -right 0
+      foreach name $movers {
+        foreach iterm [[$block findInst $name] getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+            dict set nets [$net getName] $net
+          }
+        }
+      }
+    }
+    dict for {name net} $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+  }
+}
+
+proc reroute {before changed} {
+  set nets [changed_nets $before $changed]
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "nets routed again: [llength $nets]"
+  global_route -end_incremental
+  route_changes $changed
+}
+
+remove_fillers
+set start [cell_state]
+
+# replacement of the banned cells
+# each keeps its place, and the two-cell replacements put the second cell beside the first
+set banned_found [dict create]
+set added 0
+global_route -start_incremental
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  set banned 0
+  foreach pattern $::env(BANNED_CELLS) {
+    if {[string match $pattern $name]} {
+      set banned 1
+    }
+  }
+  if {!$banned} {
+    continue
+  }
+  regexp {^(.*)_(ASAP7_75t_[A-Z]+)$} $name -> base suffix
+  if {![dict exists $::replacements $base]} {
+    error "no replacement for $name at [$inst getName]"
+  }
+  set replacement [dict get $::replacements $base]
+  dict lappend banned_found $name [$inst getName]
+  set first [$db findMaster [lindex $replacement 0]_$suffix]
+  if {[llength $replacement] == 1} {
+    if {![$inst swapMaster $first]} {
+      error "[$inst getName]: $name does not swap to [$first getName]"
+    }
+    continue
+  }
+
+  lassign $replacement - first_pins second_master second_pins
+  set second [$db findMaster ${second_master}_$suffix]
+  set old_name [$inst getName]
+  set nets [dict create]
+  foreach iterm [$inst getITerms] {
+    dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
+  }
+  lassign [$inst getLocation] x y
+  set orient [$inst getOrient]
+  odb::dbInst_destroy $inst
+
+  set logic [odb::dbInst_create $block $first $old_name]
+  set driver [odb::dbInst_create $block $second ${old_name}_output]
+  set inner [odb::dbNet_create $block ${old_name}_inner]
+  foreach {pin from} $first_pins {
+    [$logic findITerm $pin] connect [dict get $nets $from]
+  }
+  [$logic findITerm Y] connect $inner
+  foreach {pin from} $second_pins {
+    [$driver findITerm $pin] connect [expr {$from eq "-" ? $inner : [dict get $nets $from]}]
+  }
+  [$driver findITerm Y] connect [dict get $nets Y]
+  foreach cell [list $logic $driver] offset [list 0 [$first getWidth]] {
+    $cell setOrient $orient
+    $cell setLocation [expr {$x + $offset}] $y
+    $cell setPlacementStatus PLACED
+  }
+  incr added
+}
+global_connect
+
+set replaced 0
+set report [open $::env(REPORTS)/eco.replaced.txt w]
+foreach name [lsort [dict keys $banned_found]] {
+  set count [llength [dict get $banned_found $name]]
+  incr replaced $count
+  regexp {^(.*)_(ASAP7_75t_[A-Z]+)$} $name -> base suffix
+  set replacement [dict get $::replacements $base]
+  set masters [lindex $replacement 0]_$suffix
+  if {[llength $replacement] > 1} {
+    append masters " + [lindex $replacement 2]_$suffix"
+  }
+  puts $report [format "%-26s %6d  %s" $name $count $masters]
+}
+puts $report [format "%-26s %6d  with %d second cells" total $replaced $added]
+close $report
+puts "banned cells replaced: $replaced, second cells added: $added"
+
+set changed [changed_cells $start]
+legalize $changed
+reroute $start $changed
+
+# timing at the update
+# extracted with the update's rules. ss_cap raises every capacitance of that extraction by
+# 10%, as the flow's reports do
+proc extract_corners {} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(REPORTS)/eco.spef
+  scale_spef_capacitance $::env(REPORTS)/eco.spef $::env(REPORTS)/eco.ss_cap.spef 1.10
+  read_spef -name extracted $::env(REPORTS)/eco.spef
+  read_spef -name raised $::env(REPORTS)/eco.ss_cap.spef
+}
+extract_corners
+define_corner_scenes {ss extracted ss_cap raised ff extracted}
+
+# repair
+# Only ends that miss the flow's margins are repaired, and only the cells that a round changes
+# are legalized and routed again. The last steps of setup repair are left out, because they
+# change the clock tree. Each round is extracted again, since the repair's own estimate of
+# the changed wires is rough.
+set repair_options {-skip_gate_cloning -skip_last_gasp}
+for {set round 1} {$round <= 3} {incr round} {
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts [format "repair round %d: worst setup slack %.1f ps, hold %.1f ps" $round $setup $hold]
+  if {$setup >= $::env(SETUP_MARGIN) && $hold >= $::env(HOLD_MARGIN)} {
+    break
+  }
+  set repaired [cell_state]
+  global_route -start_incremental
+  with_output_to_variable electrical {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  if {[regexp -all {VIOLATED} $electrical] > 0} {
+    repair_design
+  }
+  if {$setup < $::env(SETUP_MARGIN)} {
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$repair_options
+  }
+  if {$hold < $::env(HOLD_MARGIN)} {
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$repair_options
+  }
+  set changed [changed_cells $repaired]
+  puts "cells changed by repair round $round: [llength $changed]"
+  if {[llength $changed] == 0} {
+    global_route -end_incremental
+    break
+  }
+  legalize $changed
+  reroute $repaired $changed
+  extract_corners
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# fill
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $::env(BUILD)/8_final.odb
+write_def $::env(BUILD)/8_final.def
+write_verilog -remove_cells [concat $::env(TAP_CELL) $::env(FILL_CELLS)] $::env(BUILD)/8_final.v
