@@ -27,17 +27,43 @@ ifneq ($(words $(filter $(PLATFORM_DIR)/%,$(ECO_LIBS))),39)
 $(error the ECO finds $(words $(filter $(PLATFORM_DIR)/%,$(ECO_LIBS))) of the 39 cell libraries in $(PLATFORM_DIR))
 endif
 
-eco-stage: $(BUILD)/8_final.gds $(REPORTS)/8_final.func.summary.txt $(REPORTS)/8_final.shift.summary.txt views
+.PHONY: eco-check
+eco-stage: $(BUILD)/synth.v $(BUILD)/8_final.gds $(REPORTS)/8_final.func.summary.txt \
+  $(REPORTS)/8_final.shift.summary.txt views eco-check
+
+# the ECO's own targets against the frozen level
+eco-check: $(BUILD)/8_final.def
+	@python3 scripts/check_eco.py --frozen build/$(DESIGN)/8_final.def --eco $(BUILD)/8_final.def \
+	  --settings flow/$(DESIGN).mk --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) > $(REPORTS)/eco.check.txt \
+	  || { cat $(REPORTS)/eco.check.txt; exit 1; }
+	@cat $(REPORTS)/eco.check.txt
 
 INPUTS_eco = $(ECO_FROZEN) $(FUNC_SDC) $(REPAIR_SDC) $(STAGE_SCRIPTS) $(wildcard flow/eco/*.tcl) \
   $(PLATFORM_DIR)/KIT_UPDATE $(ECO_LIBS) flow/eco.mk
 $(BUILD)/eco.stamp: $(ECO_FROZEN)
 
+# The frozen synthesized netlist with the same replacements, which sign-off proves the ECO'd
+# netlist equal to. The frozen one holds banned cells, which the updated kit no longer
+# describes, and a fresh synthesis left 358 registers undecided after 14 minutes.
+ECO_SYNTH := build/$(DESIGN)/1_synth.v
+INPUTS_eco_synth = $(ECO_SYNTH) $(STAGE_SCRIPTS) flow/eco/synth.tcl flow/eco/replacements.tcl \
+  $(PLATFORM_DIR)/KIT_UPDATE flow/eco.mk
+$(BUILD)/eco_synth.stamp: $(ECO_SYNTH)
+$(BUILD)/synth.v: $(BUILD)/eco_synth.stamp
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(call run_logged,env ECO_SYNTH_START=$(ECO_SYNTH) \
+	  $(LAYPNR) -threads $(THREADS) -no_splash -exit flow/eco/synth.tcl,$(LOGS)/eco_synth.log)
+
+# Hold repair aims at the flow's margin in the partition, because flat timing of the top reads
+# hold inside it a few picoseconds worse. The top met sign-off with less than that margin, and
+# aiming at it there padded some 800 ends for one that missed by a fraction of a picosecond.
+ECO_HOLD_MARGIN = $(if $(SYNTH_BLACKBOXES),0,$(HOLD_MARGIN))
+
 # the frozen database is copied, never written
 $(BUILD)/8_final.odb: $(BUILD)/eco.stamp
 	@mkdir -p $(LOGS) $(REPORTS)
 	@cp $(ECO_FROZEN) $(BUILD)/frozen.odb
-	$(call run_logged,env ECO_START=$(BUILD)/frozen.odb \
+	$(call run_logged,env ECO_START=$(BUILD)/frozen.odb ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  $(LAYPNR) -threads $(THREADS) -no_splash -exit flow/eco/eco.tcl,$(LOGS)/eco.log)
 
 endif

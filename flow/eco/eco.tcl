@@ -14,7 +14,6 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
 }
 file mkdir $::env(REPORTS)
 
-set db [ord::get_db]
 set block [ord::get_db_block]
 
 # master, place and connections of every cell, to find what a round changed
@@ -189,84 +188,10 @@ proc reroute {before changed} {
 remove_fillers
 set start [cell_state]
 
-# replacement of the banned cells
-# each keeps its place, and the two-cell replacements put the second cell beside the first
-set banned_found [dict create]
-set added 0
+# banned cells
 global_route -start_incremental
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set name [$master getName]
-  set banned 0
-  foreach pattern $::env(BANNED_CELLS) {
-    if {[string match $pattern $name]} {
-      set banned 1
-    }
-  }
-  if {!$banned} {
-    continue
-  }
-  regexp {^(.*)_(ASAP7_75t_[A-Z]+)$} $name -> base suffix
-  if {![dict exists $::replacements $base]} {
-    error "no replacement for $name at [$inst getName]"
-  }
-  set replacement [dict get $::replacements $base]
-  dict lappend banned_found $name [$inst getName]
-  set first [$db findMaster [lindex $replacement 0]_$suffix]
-  if {[llength $replacement] == 1} {
-    if {![$inst swapMaster $first]} {
-      error "[$inst getName]: $name does not swap to [$first getName]"
-    }
-    continue
-  }
-
-  lassign $replacement - first_pins second_master second_pins
-  set second [$db findMaster ${second_master}_$suffix]
-  set old_name [$inst getName]
-  set nets [dict create]
-  foreach iterm [$inst getITerms] {
-    dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
-  }
-  lassign [$inst getLocation] x y
-  set orient [$inst getOrient]
-  odb::dbInst_destroy $inst
-
-  set logic [odb::dbInst_create $block $first $old_name]
-  set driver [odb::dbInst_create $block $second ${old_name}_output]
-  set inner [odb::dbNet_create $block ${old_name}_inner]
-  foreach {pin from} $first_pins {
-    [$logic findITerm $pin] connect [dict get $nets $from]
-  }
-  [$logic findITerm Y] connect $inner
-  foreach {pin from} $second_pins {
-    [$driver findITerm $pin] connect [expr {$from eq "-" ? $inner : [dict get $nets $from]}]
-  }
-  [$driver findITerm Y] connect [dict get $nets Y]
-  foreach cell [list $logic $driver] offset [list 0 [$first getWidth]] {
-    $cell setOrient $orient
-    $cell setLocation [expr {$x + $offset}] $y
-    $cell setPlacementStatus PLACED
-  }
-  incr added
-}
+replace_banned $block $::env(REPORTS)/eco.replaced.txt
 global_connect
-
-set replaced 0
-set report [open $::env(REPORTS)/eco.replaced.txt w]
-foreach name [lsort [dict keys $banned_found]] {
-  set count [llength [dict get $banned_found $name]]
-  incr replaced $count
-  regexp {^(.*)_(ASAP7_75t_[A-Z]+)$} $name -> base suffix
-  set replacement [dict get $::replacements $base]
-  set masters [lindex $replacement 0]_$suffix
-  if {[llength $replacement] > 1} {
-    append masters " + [lindex $replacement 2]_$suffix"
-  }
-  puts $report [format "%-26s %6d  %s" $name $count $masters]
-}
-puts $report [format "%-26s %6d  with %d second cells" total $replaced $added]
-close $report
-puts "banned cells replaced: $replaced, second cells added: $added"
 
 set changed [changed_cells $start]
 legalize $changed
@@ -290,25 +215,31 @@ define_corner_scenes {ss extracted ss_cap raised ff extracted}
 # are legalized and routed again. The last steps of setup repair are left out, because they
 # change the clock tree. Each round is extracted again, since the repair's own estimate of
 # the changed wires is rough.
+set hold_margin $::env(ECO_HOLD_MARGIN)
+if {![string is double -strict $hold_margin]} {
+  error "ECO_HOLD_MARGIN is not a number: '$hold_margin'"
+}
 set repair_options {-skip_gate_cloning -skip_last_gasp}
 for {set round 1} {$round <= 3} {incr round} {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  puts [format "repair round %d: worst setup slack %.1f ps, hold %.1f ps" $round $setup $hold]
-  if {$setup >= $::env(SETUP_MARGIN) && $hold >= $::env(HOLD_MARGIN)} {
+  with_output_to_variable electrical {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  set violations [regexp -all {VIOLATED} $electrical]
+  puts [format "repair round %d: worst setup slack %.1f ps, hold %.1f ps, %d slew, load or fanout violations" \
+    $round $setup $hold $violations]
+  if {$setup >= $::env(SETUP_MARGIN) && $hold >= $hold_margin && $violations == 0} {
     break
   }
   set repaired [cell_state]
   global_route -start_incremental
-  with_output_to_variable electrical {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-  if {[regexp -all {VIOLATED} $electrical] > 0} {
+  if {$violations > 0} {
     repair_design
   }
   if {$setup < $::env(SETUP_MARGIN)} {
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$repair_options
   }
-  if {$hold < $::env(HOLD_MARGIN)} {
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$repair_options
+  if {$hold < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin {*}$repair_options
   }
   set changed [changed_cells $repaired]
   puts "cells changed by repair round $round: [llength $changed]"

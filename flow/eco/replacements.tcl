@@ -40,3 +40,84 @@ dict set ::replacements OAI322xp33  {OA332x1  {A1 A1 A2 A2 A3 A3 B1 B1 B2 B2 B3 
 dict set ::replacements OAI331xp33  {OA331x1  {A1 A1 A2 A2 A3 A3 B1 B1 B2 B2 B3 B3 C1 C1} INVxp67 {A -}}
 dict set ::replacements OAI332xp33  {OA332x1  {A1 A1 A2 A2 A3 A3 B1 B1 B2 B2 B3 B3 C1 C1 C2 C2} INVxp67 {A -}}
 dict set ::replacements OAI333xp33  {OA333x1  {A1 A1 A2 A2 A3 A3 B1 B1 B2 B2 B3 B3 C1 C1 C2 C2 C3 C3} INVxp67 {A -}}
+
+# Replaces every banned cell of a block and writes the count of each master to a report. A
+# placed cell keeps its place, and a second cell is put beside it.
+proc replace_banned {block report_file} {
+  set db [ord::get_db]
+  set found [dict create]
+  set added 0
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    set banned 0
+    foreach pattern $::env(BANNED_CELLS) {
+      if {[string match $pattern $name]} {
+        set banned 1
+      }
+    }
+    if {!$banned} {
+      continue
+    }
+    regexp {^(.*)_(ASAP7_75t_[A-Z]+)$} $name -> base suffix
+    if {![dict exists $::replacements $base]} {
+      error "no replacement for $name at [$inst getName]"
+    }
+    set replacement [dict get $::replacements $base]
+    dict incr found $name
+    set first [$db findMaster [lindex $replacement 0]_$suffix]
+    if {[llength $replacement] == 1} {
+      if {![$inst swapMaster $first]} {
+        error "[$inst getName]: $name does not swap to [$first getName]"
+      }
+      continue
+    }
+
+    lassign $replacement - first_pins second_master second_pins
+    set second [$db findMaster ${second_master}_$suffix]
+    set old_name [$inst getName]
+    set nets [dict create]
+    foreach iterm [$inst getITerms] {
+      dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+    set placed [expr {[$inst getPlacementStatus] ni {NONE UNPLACED}}]
+    lassign [$inst getLocation] x y
+    set orient [$inst getOrient]
+    odb::dbInst_destroy $inst
+
+    set logic [odb::dbInst_create $block $first $old_name]
+    set driver [odb::dbInst_create $block $second ${old_name}_output]
+    set inner [odb::dbNet_create $block ${old_name}_inner]
+    foreach {pin from} $first_pins {
+      [$logic findITerm $pin] connect [dict get $nets $from]
+    }
+    [$logic findITerm Y] connect $inner
+    foreach {pin from} $second_pins {
+      [$driver findITerm $pin] connect [expr {$from eq "-" ? $inner : [dict get $nets $from]}]
+    }
+    [$driver findITerm Y] connect [dict get $nets Y]
+    if {$placed} {
+      foreach cell [list $logic $driver] offset [list 0 [$first getWidth]] {
+        $cell setOrient $orient
+        $cell setLocation [expr {$x + $offset}] $y
+        $cell setPlacementStatus PLACED
+      }
+    }
+    incr added
+  }
+
+  set total 0
+  set report [open $report_file w]
+  foreach name [lsort [dict keys $found]] {
+    regexp {^(.*)_(ASAP7_75t_[A-Z]+)$} $name -> base suffix
+    set replacement [dict get $::replacements $base]
+    set masters [lindex $replacement 0]_$suffix
+    if {[llength $replacement] > 1} {
+      append masters " + [lindex $replacement 2]_$suffix"
+    }
+    puts $report [format "%-26s %6d  %s" $name [dict get $found $name] $masters]
+    incr total [dict get $found $name]
+  }
+  puts $report [format "%-26s %6d  with %d second cells" total $total $added]
+  close $report
+  puts "banned cells replaced: $total, second cells added: $added"
+}
