@@ -49,7 +49,7 @@ SCRIPT_8_final := final.tcl
 
 INPUTS_1_synth = $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk flow/$(DESIGN).mk
 INPUTS_2_floorplan = $(BUILD)/1_synth.v $(FUNC_SDC) $(STAGE_SCRIPTS) $(FLOW_SCRIPTS)/floorplan.tcl
-INPUTS_3_pdn = $(BUILD)/2_floorplan.odb $(STAGE_SCRIPTS) $(FLOW_SCRIPTS)/pdn.tcl
+INPUTS_3_pdn = $(BUILD)/2_floorplan.odb $(STAGE_SCRIPTS) $(FLOW_SCRIPTS)/pdn.tcl $(wildcard $(FLOW_SCRIPTS)/mesh.tcl)
 INPUTS_4_scan = $(BUILD)/3_pdn.odb $(STAGE_SCRIPTS) $(FLOW_SCRIPTS)/scan_swap.tcl flow/common/scan_swap.tcl
 INPUTS_5_place = $(BUILD)/4_scan.odb $(FUNC_SDC) $(STAGE_SCRIPTS) $(FLOW_SCRIPTS)/place.tcl
 INPUTS_6_cts = $(BUILD)/5_place.odb $(FUNC_SDC) $(REPAIR_SDC) $(STAGE_SCRIPTS) $(FLOW_SCRIPTS)/cts.tcl
@@ -125,6 +125,20 @@ check: $(BUILD)/5_place.def
 
 early: $(BUILD)/5_place.def
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/5_place.def
+
+# static drop of one rail of a routed layout, with another mesh (DROP_MESH) or with some layers
+# taken as ideal (DROP_IDEAL), to find where the drop is spent. It runs in OpenROAD, whose solver
+# sign-off uses, on the DEF
+.PHONY: drop-study
+DROP_DB ?= $(BUILD)/8_final.def
+DROP_NET ?= VDD
+DROP_TOOL ?= openroad
+DROP_SELF_CONTAINED ?= 0
+DROP_OUT ?= build/drop_study/$(DESIGN).$(DROP_NET)
+drop-study:
+	env DROP_DB=$(DROP_DB) DROP_NET=$(DROP_NET) DROP_OUT=$(DROP_OUT) DROP_MESH='$(DROP_MESH)' \
+	  DROP_IDEAL='$(DROP_IDEAL)' DROP_SELF_CONTAINED=$(DROP_SELF_CONTAINED) \
+	  $(DROP_TOOL) -threads $(THREADS) -no_splash -exit scripts/drop_study.tcl
 
 # scan shift simulation of the stitched netlist, with each partition as its own final netlist
 .PHONY: scan-shift
