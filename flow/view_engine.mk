@@ -54,6 +54,11 @@ export PIN_GROUPS := ld_* pos_* con_* scan_* {rst_n clk_core}
 # at 5.4 um the channels between SRAMs held one strap pair each, and the cells at their
 # far side dropped 0.7% of VDD, over the partition's 0.5% share
 export STRAP_PITCH := 2.7
+# The straps are the supply pins that the top's analysis feeds. It sinks the partition's whole
+# current at the middle of each pin, so the straps carry it half the height. At 0.12 um they
+# held four fifths of the top's drop, and at 0.312 um the top's VDD drop fell from 1.72% to
+# 1.14% in the project's own study, for 7 ps of setup here.
+export STRAP_WIDTH := 0.312
 
 # placement
 export MIN_ROUTING_LAYER := M2
