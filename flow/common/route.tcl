@@ -1,6 +1,7 @@
 set ::corners {ss ss_cap ff}
 source $::env(FLOW_SCRIPTS)/setup.tcl
 load_design 6_cts
+file mkdir $::env(REPORTS)
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 read_sdc $::env(REPAIR_SDC)
