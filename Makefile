@@ -126,6 +126,19 @@ check: $(BUILD)/5_place.def
 early: $(BUILD)/5_place.def
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/5_place.def
 
+# SLVT share of a level's standard cells, at most 32%
+.PHONY: slvt
+SLVT_DEF ?= $(BUILD)/8_final.def
+slvt: $(SLVT_DEF)
+	python3 scripts/check_slvt.py --def $(SLVT_DEF)
+
+# clock latency and skew at the registers behind the top's stream and ring ports
+.PHONY: port-clocks
+port-clocks: $(REPORTS)/8_final.func.summary.txt
+	@mkdir -p $(LOGS)
+	$(call run_logged,env REPORT_STAGE=8_final $(LAYPNR) -threads $(THREADS) -no_splash -exit scripts/port_clocks.tcl,$(LOGS)/port_clocks.log)
+	@grep -A8 '^group' $(LOGS)/port_clocks.log | tee $(REPORTS)/8_final.port_clocks.txt
+
 # static drop of one rail of a routed layout, with another mesh (DROP_MESH) or with some layers
 # taken as ideal (DROP_IDEAL), to find where the drop is spent. It runs in OpenROAD, whose solver
 # sign-off uses, on the DEF
@@ -158,10 +171,10 @@ ci:
 .PHONY: signoff
 signoff:
 	$(MAKE) DESIGN=view_engine gds views routed_picture report STAGE=8_final
-	$(MAKE) DESIGN=view_engine check scan-shift
+	$(MAKE) DESIGN=view_engine check slvt scan-shift CHECK_DEF=build/view_engine/8_final.def
 	signoff run signoff/view_engine.toml
 	$(MAKE) DESIGN=palani_bp gds routed_picture report STAGE=8_final
-	$(MAKE) DESIGN=palani_bp check scan-shift four-state flat-timing CHECK_DEF=build/palani_bp/8_final.def
+	$(MAKE) DESIGN=palani_bp check slvt scan-shift four-state flat-timing port-clocks CHECK_DEF=build/palani_bp/8_final.def
 	signoff run signoff/palani_bp.toml
 
 clean:

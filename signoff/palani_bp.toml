@@ -169,3 +169,10 @@ build = "sed -i 's/^[*]C_UNIT 1 PF/*C_UNIT 1 NF/' build/view_engine/reports/8_fi
 command = "make -o build/palani_bp/8_final.v -o build/palani_bp/views/palani_bp_ss.lib -o build/view_engine/8_final.v -o build/view_engine/reports/8_final.func.spef DESIGN=palani_bp flat-timing"
 says = "flat timing misses setup"
 needs = ["build/palani_bp/8_final.v", "build/palani_bp/views/palani_bp_ss.lib", "build/palani_bp/views/palani_bp.spef", "build/view_engine/8_final.v", "build/view_engine/reports/8_final.func.spef"]
+
+[[fault]]
+name = "slvt_over_limit"
+build = "tests/cases/slvt_over.sh build/palani_bp/8_final.def build/palani_bp/8_final.def.slvt && mv build/palani_bp/8_final.def.slvt build/palani_bp/8_final.def"
+command = "make -o build/palani_bp/8_final.def DESIGN=palani_bp slvt"
+says = "slvt: FAIL"
+needs = ["build/palani_bp/8_final.def"]

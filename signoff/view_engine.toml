@@ -71,3 +71,10 @@ build = "tests/cases/crowded_core.sh build/view_engine/5_place.def build/view_en
 command = "make -o build/view_engine/5_place.def DESIGN=view_engine check"
 says = "the target is 52.0% within"
 needs = ["build/view_engine/5_place.def"]
+
+[[fault]]
+name = "slvt_over_limit"
+build = "tests/cases/slvt_over.sh build/view_engine/8_final.def build/view_engine/8_final.def.slvt && mv build/view_engine/8_final.def.slvt build/view_engine/8_final.def"
+command = "make -o build/view_engine/8_final.def DESIGN=view_engine slvt"
+says = "slvt: FAIL"
+needs = ["build/view_engine/8_final.def"]
