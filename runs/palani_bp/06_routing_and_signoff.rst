@@ -50,8 +50,10 @@ partition (STA-0276), so the script reads Liberty alone::
   flat shift ss setup WNS    748.2 ps  TNS        0.0 ps
   flat shift ff hold  WNS      6.5 ps  TNS        0.0 ps
 
-The script stops with an error on a negative slack. It has not yet been seen
-to fail on a bad input.
+The script stops with an error on a negative slack. Its planted fault
+(``flat_timing_heavy_wires`` in ``signoff/palani_bp.toml``, the partition's
+parasitics read in nF instead of pF) made it fail as it should in the third
+whole run below.
 
 First whole sign-off run
 ------------------------
@@ -111,7 +113,9 @@ M8 and M9 with set_layer_rc where sign-off takes the kit's values. The rules all
 more straps, not wider ones. An earlier version of the pending row blamed the
 analysis for drawing each partition's current at one node. The current file
 shows it spread over the partition's straps and the top's M5 to M8, so the
-row now names the mesh.
+row now names the mesh. A later reading of the same file (see the record on
+the static drop) found that the analysis sinks the current of each partition
+strap at the strap's middle, one row of nodes across the partition.
 
 Attempts on the mesh
 ~~~~~~~~~~~~~~~~~~~~
