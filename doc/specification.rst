@@ -559,6 +559,11 @@ The first closure prepares for that ECO as follows.
    * - banned cells
      - counted at each level in every closure run
      - sizes the ECO before the update arrives
+   * - banned cells at the top
+     - left out of the top from its first synthesis (dont-use), so the top's
+       first closure holds none
+     - the top's strip has room to spare, and its ECO then has nothing to
+       replace
 
 .. list-table::
    :header-rows: 1
@@ -571,6 +576,12 @@ The first closure prepares for that ECO as follows.
      - at most 4%
    * - macros, ports or partitions moved
      - none
+
+Leaving the banned cells out of the top costs little. Synthesis of the top at
+commit 43aff9f gave 20,376 cells and 3,158.8 um2 of standard-cell area with
+them left out, against 20,918 cells (9,979 of them banned) and 3,152.5 um2
+with them allowed, so the top pays 6.3 um2 (0.2%) of cell area. The partition
+uses them as the kit allows, and the ECO replaces them there.
 
 The RTL and scripts of the frozen design are not changed, so its database
 can be rebuilt. The ECO is a script on that database with its own sign-off

@@ -45,8 +45,8 @@ export MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/
 
 # DFFHQx4 has no scan twin, and scan flops, clock gates, latches and falling-edge flops
 # are placed by hand or not at all. The strip has room to spare, so the top also leaves out
-# every cell that the kit update bans: that cost 0.4% of cell area and no slack, and leaves
-# the update's ECO nothing to replace here.
+# every cell that the kit update bans: at synthesis that cost 6.3 um2 (0.2%) of cell area,
+# and it leaves the update's ECO nothing to replace here.
 export BANNED_CELLS := *xp33_* AOI333* OAI333*
 export DONT_USE_CELLS := DFFHQx4_* DFFLQ* DFFASRHQN* SDF* ICG* DHLx* DLLx* $(BANNED_CELLS)
 export SCAN_FLOP_PAIRS := DFFHQNx1_ASAP7_75t_R:SDFHx1_ASAP7_75t_R \
