@@ -1,0 +1,293 @@
+Kit update ECO
+==============
+
+The kit update bans every xp33 cell and the AOI333 and OAI333 families in all threshold
+voltages, and raises wire capacitance by 10% on M1 to M5 and by 6% on M6 and M7, in the layer
+RC and in the extraction rules. ``make kit`` writes the updated copy of the platform to
+``build/kit/asap7_update``. The ECO is a stage of its own on each level's frozen routed
+database, which make still rebuilds from the frozen RTL and scripts:
+
+.. code-block:: sh
+
+   make DESIGN=view_engine eco
+   make DESIGN=palani_bp eco      # runs the partition's ECO first
+
+Each level's results go to ``build/eco/DESIGN`` (database, DEF, netlist, GDS, flow reports at
+the updated corners, the partition's LEF and timing views, and ``reports/eco.check.txt`` from
+``scripts/check_eco.py``). The stage runs a second make with the updated copy as
+``PLATFORM_DIR``, so every Liberty, LEF, RC and GDS list of the level comes from the copy. The
+top reads the partition's ECO'd views and GDS. No RTL or test change was needed, so ``eco/``
+holds no patch.
+
+Sign-off uses ``signoff/view_engine_eco.toml`` and ``signoff/palani_bp_eco.toml``. Both
+include the locked limits of the level, read the updated Liberty and extraction rules under
+``[[corner]]`` and hold a ``[frozen]`` table against the frozen database.
+
+Figures below come from commit eb92924 on the partition database that the whole sign-off run
+at 9867681 passed, and on the top database routed before the chains were stitched again in
+bf96ba0 (7,306 hold cells).
+
+Replacements
+------------
+
+Six of the 30 banned masters of a threshold voltage have an allowed master of the same
+function and footprint, and six more one of the same function at the next drive, which is
+wider. The other 18 have none. Each of those becomes the gate without the output inversion
+(AO or OA) and an INVxp67, or for A2O1A1I an AO21x1 and a NAND2xp5. Where the new gate has one
+input more in a group, a pin of that group is connected twice, which leaves the function as it
+was. The first cell keeps the banned cell's name and the second one is named ``NAME_output``,
+which the ECO's check counts with the replacement. Every replacement keeps the threshold
+voltage of the cell it replaces. The table is ``flow/eco/replacements.tcl``, and each two-cell
+mapping was compared with the banned cell's Liberty function over all input values before it
+was used (outside the project). The sign-off checks ``equiv`` and ``rtl`` prove the result.
+
+The partition held 9,602 banned cells. The top was synthesized without them and holds none.
+
+.. list-table:: Banned cells of the partition, all threshold voltages
+   :header-rows: 1
+
+   * - banned master
+     - cells
+     - replacement
+   * - INVxp33
+     - 2,057
+     - INVxp67
+   * - OAI22xp33
+     - 1,806
+     - OAI22xp5
+   * - NOR2xp33
+     - 1,558
+     - NOR2xp67
+   * - OAI322xp33
+     - 1,092
+     - OA332x1 and INVxp67
+   * - NAND2xp33
+     - 706
+     - NAND2xp5
+   * - AOI21xp33
+     - 504
+     - AOI21xp5
+   * - OAI21xp33
+     - 492
+     - OAI21xp5
+   * - AOI22xp33
+     - 315
+     - AOI22xp5
+   * - A2O1A1Ixp33
+     - 182
+     - AO21x1 and NAND2xp5
+   * - AOI222xp33
+     - 181
+     - AO222x2 and INVxp67
+   * - NAND3xp33
+     - 143
+     - NAND3x1
+   * - O2A1O1Ixp33
+     - 104
+     - O2A1O1Ixp5
+   * - NOR3xp33
+     - 86
+     - NOR3x1
+   * - OAI32xp33
+     - 74
+     - OA33x2 and INVxp67
+   * - OAI321xp33
+     - 67
+     - OA331x1 and INVxp67
+   * - AOI31xp33
+     - 53
+     - AOI31xp67
+   * - OAI31xp33
+     - 41
+     - OAI31xp67
+   * - AOI32xp33
+     - 40
+     - AO32x1 and INVxp67
+   * - OAI331xp33
+     - 34
+     - OA331x1 and INVxp67
+   * - AOI321xp33
+     - 31
+     - AO331x1 and INVxp67
+   * - OAI311xp33, AOI311xp33
+     - 12 each
+     - OA331x1 or AO331x1 and INVxp67
+   * - OAI222xp33
+     - 4
+     - OA222x2 and INVxp67
+   * - OAI33xp33, AOI331xp33
+     - 3 each
+     - OA33x2 or AO331x1 and INVxp67
+   * - OAI332xp33, AOI33xp33
+     - 1 each
+     - OA332x1 or AO33x2 and INVxp67
+   * - total
+     - 9,602
+     - 1,737 second cells
+
+No AOI333 or OAI333 cell was used in the partition.
+
+Placement and routing
+---------------------
+
+The fill is removed, the banned cells are replaced in place, and detailed placement legalizes
+the changed cells with every other cell locked. Seven cells moved over 12 rows, the farthest by
+4.3 um. The wires of the 20,732 nets on changed cells are taken out and routed again within an
+incremental global route.
+
+The first detailed route left 12 end-of-line violations on M2, each at the left edge of an
+unchanged SDFHx1 that a wider replacement now abutted::
+
+  violation type: Lef58EolKeepOut
+    srcs: net:_16875_ inst:u_project.g_multiplier\[2\].low_product\[30\]$_DFF_P_
+
+Routing the named nets again gave the same 12. The stage now legalizes the changed cells
+beside each violation again with one site of padding on either side, and routes their nets
+again. That closed with no violation at the second attempt, for 32 cells. The same step also
+covers a detailed route that stops on a pin without an access point (DRT-1231).
+
+Timing
+------
+
+The stage times the routed layout from extraction with the updated rules. Note that the flow's
+``ss`` corner on the updated kit already carries the capacitance rise, and ``ss_cap`` raises
+that extraction by another 10%, so it stays a margin over the update. After the replacements
+the worst setup slack over the three corners was -111.4 ps, on multiplier paths through
+several replaced cells, such as the OA332x1 and INVxp67 that replace an OAI322xp33 (76 and
+23 ps at SS). Setup repair at the flow's margin of 15 ps resized 227 cells (51 up, 23 down and
+153 to another threshold voltage), and the 694 nets of the 213 changed cells were routed
+again. Only ends under the margins are repaired, and the last steps of setup repair, which
+change the clock tree, are left out.
+
+At the top, hold repair to the flow's 8 ps margin padded some 800 ends in a first try, for one
+end that missed by a fraction of a picosecond. The top met sign-off with less than that
+margin, so the ECO repairs its hold to 0 and the partition's to 8 ps. The top's ECO then
+changed nothing.
+
+.. list-table:: Flow reports (``make report STAGE=8_final`` and the ECO's own report step), worst slack in ps
+   :header-rows: 1
+
+   * - level and database
+     - kit
+     - setup SS
+     - setup ss_cap
+     - hold FF
+   * - view_engine, frozen
+     - installed
+     - +71.6
+     - +65.3
+     - +7.3
+   * - view_engine, replaced, before repair
+     - updated
+     - -111.4 (worst of the three)
+     -
+     - +8.3
+   * - view_engine, ECO'd
+     - updated
+     - +21.5
+     - +15.1
+     - +8.3
+   * - palani_bp, frozen
+     - installed
+     - +24.9
+     - +28.0
+     - +6.5
+   * - palani_bp, ECO'd
+     - updated, partition ECO'd
+     - +12.8
+     - +16.5
+     - +8.0
+
+ECO targets
+-----------
+
+.. list-table:: ``scripts/check_eco.py`` against the frozen level
+   :header-rows: 1
+
+   * - figure
+     - view_engine
+     - palani_bp
+     - limit
+   * - banned instances left
+     - 0
+     - 0
+     - 0
+   * - banned cells replaced
+     - 9,602, with 1,737 second cells
+     - 0
+     -
+   * - resized and added, apart from replacements
+     - 141 of 32,166 (0.44%)
+     - 0 of 36,284
+     - 4%
+   * - SLVT share
+     - 6.1% (5.8% frozen)
+     - 9.9%
+     - 32%
+   * - macros, partitions, ports and outline moved
+     - none
+     - none
+     - none
+
+The partition's cells grew from 32,158 to 33,895 and its cell area from 4,294.6 to
+4,496.3 um2 (utilization 56.1% to 57.7%).
+
+Sign-off of the partition
+-------------------------
+
+``signoff run signoff/view_engine_eco.toml`` ran once whole on the ECO'd partition (the files
+of eb92924, which the stage writes again unchanged). A first whole run had been stopped after
+ten minutes, when its equivalence, size and gate simulation checks failed on the frozen
+synthesized netlist, whose banned cells the updated kit no longer describes. A fresh synthesis
+against the updated kit left 358 registers undecided after 14 minutes (``--only
+size,equiv``), so ``files.synth`` is now the frozen netlist with the ECO's replacements::
+
+  PASS  slack        36 of 36 items passed, 210 s
+  PASS  equiv        6 of 6 items passed, 219 s
+  PASS  frozen       5 of 5 items passed, 225 s
+  PASS  drc          3 of 3 items passed, 862 s
+  PASS  ir           2 of 2 items passed, 1220 s
+  ERROR faults       1 of 2 items passed, 16 s
+          error eco_without_kit_update: the command fails without the fault: make: *** [flow/eco.mk:14: eco] Error 2
+  ERROR record       0 of 1 items passed, 0 s
+          error run: runs/signoff.csv has no row for view_engine_eco: run once with --record, and commit it
+  SIGNOFF FAIL view_engine_eco (not signed off): 29 passed; failed: faults, record; not applicable: antenna, rebuilt, levels
+
+The fault's copy of the project lacked the frozen synthesized netlist, which is now among its
+needs. ``--only faults`` then passed both faults (2 of 2). The record check needs a row for
+``view_engine_eco`` in ``runs/signoff.csv``, which a run with ``--record`` writes, and that run
+has not been made. The partition is therefore not yet signed off on the updated kit.
+
+.. list-table:: Sign-off figures of the partition
+   :header-rows: 1
+
+   * - figure
+     - frozen, installed kit (9867681)
+     - ECO'd, updated kit
+   * - setup slack, SS (ps)
+     - +82.6
+     - +29.3
+   * - hold slack, FF (ps)
+     - +9.6
+     - +8.3
+   * - port skew (ps)
+     - 7.5
+     - 7.3
+   * - clock skew (ps)
+     - 13.0
+     - 12.9
+   * - static drop (%)
+     - 0.30
+     - 0.30
+   * - power on the workload (mW)
+     - 47.6
+     - 48.5
+   * - cell area (um2)
+     - 4,295
+     - 4,496
+
+The ``[frozen]`` table keeps ports, pins, pin order, outline and clock tree, and all five
+items passed. Its figures count 1,737 cells added, 9,743 resized (replacements included),
+2,320 moved and none removed. Logic and placement are not frozen, because a two-cell
+replacement changes the gate's structure and the changed cells are legalized. The
+equivalence and RTL checks and ``scripts/check_eco.py`` cover them instead.
