@@ -172,10 +172,10 @@ ci:
 signoff:
 	$(MAKE) DESIGN=view_engine gds views routed_picture report STAGE=8_final
 	$(MAKE) DESIGN=view_engine check slvt scan-shift CHECK_DEF=build/view_engine/8_final.def
-	signoff run signoff/view_engine.toml
+	signoff run signoff/view_engine.toml --record
 	$(MAKE) DESIGN=palani_bp gds routed_picture report STAGE=8_final
 	$(MAKE) DESIGN=palani_bp check slvt scan-shift four-state flat-timing port-clocks CHECK_DEF=build/palani_bp/8_final.def
-	signoff run signoff/palani_bp.toml
+	signoff run signoff/palani_bp.toml --record
 
 clean:
 	rm -rf $(BUILD)
