@@ -147,10 +147,11 @@ DROP_DB ?= $(BUILD)/8_final.def
 DROP_NET ?= VDD
 DROP_TOOL ?= openroad
 DROP_SELF_CONTAINED ?= 0
+DROP_CURRENTS ?= 0
 DROP_OUT ?= build/drop_study/$(DESIGN).$(DROP_NET)
 drop-study:
 	env DROP_DB=$(DROP_DB) DROP_NET=$(DROP_NET) DROP_OUT=$(DROP_OUT) DROP_MESH='$(DROP_MESH)' \
-	  DROP_IDEAL='$(DROP_IDEAL)' DROP_SELF_CONTAINED=$(DROP_SELF_CONTAINED) \
+	  DROP_IDEAL='$(DROP_IDEAL)' DROP_SELF_CONTAINED=$(DROP_SELF_CONTAINED) DROP_CURRENTS=$(DROP_CURRENTS) \
 	  $(DROP_TOOL) -threads $(THREADS) -no_splash -exit scripts/drop_study.tcl
 
 # scan shift simulation of the stitched netlist, with each partition as its own final netlist

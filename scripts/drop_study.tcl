@@ -94,4 +94,9 @@ for {set x $first} {$x + 8 < $width} {set x [expr {$x + 50}]} {
 $pin setPlacementStatus FIRM
 
 set_pdnsim_net_voltage -net $net -voltage $volts
-analyze_power_grid -net $net -voltage_file $out.voltage.csv -enable_em -em_outfile $out.current.csv
+# the currents of every grid segment, when asked for, take as long again to write
+if {[info exists ::env(DROP_CURRENTS)] && $::env(DROP_CURRENTS)} {
+  analyze_power_grid -net $net -voltage_file $out.voltage.csv -enable_em -em_outfile $out.current.csv
+} else {
+  analyze_power_grid -net $net -voltage_file $out.voltage.csv
+}
