@@ -291,3 +291,56 @@ items passed. Its figures count 1,737 cells added, 9,743 resized (replacements i
 2,320 moved and none removed. Logic and placement are not frozen, because a two-cell
 replacement changes the gate's structure and the changed cells are legalized. The
 equivalence and RTL checks and ``scripts/check_eco.py`` cover them instead.
+
+The top
+-------
+
+The top holds no banned cell, and on the updated kit with the partition's ECO'd views its
+ECO session read setup +19.7 ps and hold +8.0 ps, so nothing was repaired and the ECO'd layout
+equals the frozen one. Only subsets of sign-off were run on it::
+
+  PASS  electrical   13 of 13 items passed, 522 s
+  PASS  slack        36 of 36 items passed, 523 s
+  ERROR frozen       0 of 1 items passed, 38 s
+          error run: frozen.start is the final layout itself
+
+The frozen check compares the files by content and refuses a start that equals the result,
+which is what an ECO that changes nothing writes.
+
+.. list-table:: The top before and after, slack in ps
+   :header-rows: 1
+
+   * - figure
+     - frozen, installed kit
+     - ECO'd, updated kit
+   * - sign-off setup, SS
+     - +67.2 (whole run)
+     - +61.8 (``--only slack``)
+   * - sign-off hold, FF
+     - +5.6 (whole run)
+     - +6.9 (``--only slack``)
+   * - flat timing, setup at SS (func)
+     - +21.0 (ca6251e)
+     - +8.3
+   * - flat timing, hold at FF (func)
+     - +6.5 (ca6251e)
+     - +8.0
+
+Flat timing ran as ``make DESIGN=palani_bp flat-timing`` with the ECO's build folder, the
+updated kit and the partition's ECO'd netlist and parasitics (``ENGINE_NETLIST``,
+``ENGINE_SPEF``). The scan shift of the ECO'd top with the ECO'd partition netlist passed all
+21 chains, run by hand with ``scripts/scan_shift.py``, since the make target names the frozen
+partition netlist.
+
+Not run or open
+---------------
+
+- The record check of both levels needs a row from ``signoff run --record`` in
+  ``runs/signoff.csv``.
+- The top's frozen check cannot judge an ECO that changed nothing.
+- No whole sign-off run of the top was made. DRC, LVS, IR drop, power, equivalence and the
+  levels check of the ECO'd top are not run, and the levels check would fail while the
+  partition's run is not a PASS.
+- The frozen top used here predates the restitched chains of bf96ba0, and the partition's
+  straps are being widened. Both frozen databases will change, and the ECO must then run
+  again on them.
