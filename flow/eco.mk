@@ -1,8 +1,7 @@
 # kit update ECO
-# The ECO starts from the frozen routed database of a level and writes its results into
-# build/eco/DESIGN. A second make reads the level's settings again with the updated kit as
-# PLATFORM_DIR, so that every Liberty, LEF, RC and GDS list comes from the kit's copy. The top
-# reads the partition's ECO'd views and layout.
+# A second make reads the level's settings again with the updated kit as PLATFORM_DIR, so that
+# every Liberty, LEF, RC and GDS list comes from the kit's copy. The top reads the partition's
+# ECO'd views and layout.
 ECO_KIT = $(KIT_DIR)
 ECO_BUILD := build/eco/$(DESIGN)
 ECO_FROZEN := build/$(DESIGN)/8_final.odb
