@@ -159,9 +159,11 @@ drop-study:
 SCAN_STAGE ?= 8_final
 SCAN_NETLIST ?= $(BUILD)/$(SCAN_STAGE).v
 SCAN_BUILD ?= build/scan/$(DESIGN)
+# the folder that holds each partition's final netlist: build/eco for the ECO'd top
+SCAN_PARTITIONS ?= build
 scan-shift:
 	python3 scripts/scan_shift.py --level $(DESIGN) --netlist $(SCAN_NETLIST) \
-	  $(foreach partition,$(SYNTH_BLACKBOXES),--partition build/$(partition)/8_final.v) \
+	  $(foreach partition,$(SYNTH_BLACKBOXES),--partition $(SCAN_PARTITIONS)/$(partition)/8_final.v) \
 	  --simulator '$(SCAN_SIMULATOR)' --build $(SCAN_BUILD)
 
 ci:
@@ -174,9 +176,26 @@ signoff:
 	$(MAKE) DESIGN=view_engine gds views routed_picture report STAGE=8_final
 	$(MAKE) DESIGN=view_engine check slvt scan-shift CHECK_DEF=build/view_engine/8_final.def
 	signoff run signoff/view_engine.toml --record
-	$(MAKE) DESIGN=palani_bp gds routed_picture report STAGE=8_final
+	$(MAKE) DESIGN=palani_bp gds views routed_picture report STAGE=8_final
 	$(MAKE) DESIGN=palani_bp check slvt scan-shift four-state flat-timing port-clocks CHECK_DEF=build/palani_bp/8_final.def
 	signoff run signoff/palani_bp.toml --record
+	$(MAKE) eco-signoff
+
+# the kit update by ECO on the frozen databases just built, each level with the own checks and
+# a whole sign-off run on the updated kit. make eco ends with the ECO's target check
+.PHONY: eco-signoff
+ECO_FLAT = ECO=1 PLATFORM_DIR=$(KIT_DIR) BUILD=build/eco/palani_bp \
+  ENGINE_NETLIST=build/eco/view_engine/8_final.v ENGINE_SPEF=build/eco/view_engine/reports/8_final.func.spef
+eco-signoff:
+	$(MAKE) DESIGN=view_engine eco
+	$(MAKE) DESIGN=view_engine slvt scan-shift SLVT_DEF=build/eco/view_engine/8_final.def \
+	  SCAN_NETLIST=build/eco/view_engine/8_final.v SCAN_BUILD=build/eco/scan/view_engine
+	signoff run signoff/view_engine_eco.toml --record
+	$(MAKE) DESIGN=palani_bp eco
+	$(MAKE) DESIGN=palani_bp slvt scan-shift SLVT_DEF=build/eco/palani_bp/8_final.def \
+	  SCAN_NETLIST=build/eco/palani_bp/8_final.v SCAN_PARTITIONS=build/eco SCAN_BUILD=build/eco/scan/palani_bp
+	$(MAKE) DESIGN=palani_bp $(ECO_FLAT) flat-timing
+	signoff run signoff/palani_bp_eco.toml --record
 
 clean:
 	rm -rf $(BUILD)
