@@ -49,7 +49,8 @@ SCRIPT_8_final := final.tcl
 
 INPUTS_1_synth = $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk flow/$(DESIGN).mk
 INPUTS_2_floorplan = $(BUILD)/1_synth.v $(FUNC_SDC) $(STAGE_SCRIPTS) $(FLOW_SCRIPTS)/floorplan.tcl
-INPUTS_3_pdn = $(BUILD)/2_floorplan.odb $(STAGE_SCRIPTS) $(FLOW_SCRIPTS)/pdn.tcl $(wildcard $(FLOW_SCRIPTS)/mesh.tcl)
+INPUTS_3_pdn = $(BUILD)/2_floorplan.odb $(STAGE_SCRIPTS) $(FLOW_SCRIPTS)/pdn.tcl $(wildcard $(FLOW_SCRIPTS)/mesh.tcl) \
+  flow/common/pin_vias.tcl
 INPUTS_4_scan = $(BUILD)/3_pdn.odb $(STAGE_SCRIPTS) $(FLOW_SCRIPTS)/scan_swap.tcl flow/common/scan_swap.tcl
 INPUTS_5_place = $(BUILD)/4_scan.odb $(FUNC_SDC) $(STAGE_SCRIPTS) $(FLOW_SCRIPTS)/place.tcl
 INPUTS_6_cts = $(BUILD)/5_place.odb $(FUNC_SDC) $(REPAIR_SDC) $(STAGE_SCRIPTS) $(FLOW_SCRIPTS)/cts.tcl
@@ -220,3 +221,4 @@ $(KIT_DIR)/KIT_UPDATE: build/kit/update.stamp
 
 # kit update ECO of each level
 include flow/eco.mk
+

@@ -23,4 +23,6 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
+source flow/common/pin_vias.tcl
+
 save_design 3_pdn

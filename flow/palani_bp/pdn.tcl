@@ -10,5 +10,6 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # grids
 source [file join [file dirname [info script]] mesh.tcl]
 pdngen
+source flow/common/pin_vias.tcl
 
 save_design 3_pdn
