@@ -24,6 +24,13 @@ export LIBS_SS := $(call corner_libs,SS)
 export LIBS_FF := $(call corner_libs,FF)
 export LIBS_TT := $(call corner_libs,TT)
 export MACRO_LIBS := $(LIB_DIR)/fakeram7_256x32.lib
+# the same list at each corner, named here so that a make called from the top's settings does
+# not inherit the top's lists, which hold the top's SRAMs and no fakeram7_256x32
+export MACRO_LIBS_SS := $(MACRO_LIBS)
+export MACRO_LIBS_FF := $(MACRO_LIBS)
+export MACRO_LIBS_TT := $(MACRO_LIBS)
+# no hardened block with a layout: the SRAMs have none (NO_LAYOUT_MACROS)
+export MACRO_GDS :=
 export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 export MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
