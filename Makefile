@@ -197,6 +197,7 @@ eco-signoff:
 	  SCAN_NETLIST=build/eco/palani_bp/8_final.v SCAN_PARTITIONS=build/eco SCAN_BUILD=build/eco/scan/palani_bp
 	$(MAKE) DESIGN=palani_bp $(ECO_FLAT) flat-timing
 	signoff run signoff/palani_bp_eco.toml --record
+	$(MAKE) handoff
 
 clean:
 	rm -rf $(BUILD)
@@ -222,3 +223,19 @@ $(KIT_DIR)/KIT_UPDATE: build/kit/update.stamp
 # kit update ECO of each level
 include flow/eco.mk
 
+# hand-off views of both levels on both kits, each set in build/handoff/KIT/DESIGN with a
+# manifest: GDS, DEF, LEF, netlist, Liberty at SS, TT and FF, SPEF and the SDC of each mode
+.PHONY: handoff
+HANDOFF := build/handoff
+handoff:
+	$(MAKE) DESIGN=view_engine gds views report STAGE=8_final
+	$(MAKE) DESIGN=palani_bp gds views report STAGE=8_final
+	$(MAKE) DESIGN=palani_bp eco
+	python3 scripts/handoff.py --design view_engine --build build/view_engine --kit $(KIT_SOURCE) \
+	  --out $(HANDOFF)/installed/view_engine
+	python3 scripts/handoff.py --design palani_bp --build build/palani_bp --kit $(KIT_SOURCE) \
+	  --out $(HANDOFF)/installed/palani_bp
+	python3 scripts/handoff.py --design view_engine --build build/eco/view_engine --kit $(KIT_DIR) \
+	  --out $(HANDOFF)/updated/view_engine
+	python3 scripts/handoff.py --design palani_bp --build build/eco/palani_bp --kit $(KIT_DIR) \
+	  --out $(HANDOFF)/updated/palani_bp

@@ -23,6 +23,8 @@ make DESIGN=view_engine THREADS=$threads equivalence
 
 # the partition's views, which the top places
 make DESIGN=view_engine THREADS=$threads views
+# the hand-off script refuses a set without a view
+tests/cases/handoff_missing.sh build/view_engine view_engine
 
 # top: placement, floorplan and scan check, equivalence, early sign-off
 make DESIGN=palani_bp THREADS=$threads place
