@@ -3,6 +3,7 @@ FLOW_SCRIPTS := flow/common
 
 include flow/$(DESIGN).mk
 include tools/tools.mk
+include tools/layout.mk
 
 export DESIGN BUILD REPORTS VIEWS FLOW_SCRIPTS FUNC_SDC SHIFT_SDC
 
@@ -137,7 +138,7 @@ slvt: $(SLVT_DEF)
 .PHONY: port-clocks
 port-clocks: $(REPORTS)/8_final.func.summary.txt
 	@mkdir -p $(LOGS)
-	$(call run_logged,env REPORT_STAGE=8_final $(LAYPNR) -threads $(THREADS) -no_splash -exit scripts/port_clocks.tcl,$(LOGS)/port_clocks.log)
+	$(call run_logged,env REPORT_STAGE=8_final $(LAYOUT_TOOL) scripts/port_clocks.tcl,$(LOGS)/port_clocks.log)
 	@grep -A8 '^group' $(LOGS)/port_clocks.log | tee $(REPORTS)/8_final.port_clocks.txt
 
 # static drop of one rail of a routed layout, with another mesh (DROP_MESH) or with some layers

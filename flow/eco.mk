@@ -51,7 +51,7 @@ $(BUILD)/eco_synth.stamp: $(ECO_SYNTH)
 $(BUILD)/synth.v: $(BUILD)/eco_synth.stamp
 	@mkdir -p $(LOGS) $(REPORTS)
 	$(call run_logged,env ECO_SYNTH_START=$(ECO_SYNTH) \
-	  $(LAYPNR) -threads $(THREADS) -no_splash -exit flow/eco/synth.tcl,$(LOGS)/eco_synth.log)
+	  $(LAYOUT_TOOL) flow/eco/synth.tcl,$(LOGS)/eco_synth.log)
 
 # Hold repair aims at the flow's margin in the partition, because flat timing of the top reads
 # hold inside it a few picoseconds worse. The top met sign-off with less than that margin, and
@@ -63,6 +63,6 @@ $(BUILD)/8_final.odb: $(BUILD)/eco.stamp
 	@mkdir -p $(LOGS) $(REPORTS)
 	@cp $(ECO_FROZEN) $(BUILD)/frozen.odb
 	$(call run_logged,env ECO_START=$(BUILD)/frozen.odb ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	  $(LAYPNR) -threads $(THREADS) -no_splash -exit flow/eco/eco.tcl,$(LOGS)/eco.log)
+	  $(LAYOUT_TOOL) flow/eco/eco.tcl,$(LOGS)/eco.log)
 
 endif
