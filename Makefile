@@ -171,16 +171,20 @@ scan-shift:
 ci:
 	.ci/flow.sh
 
+# Each whole sign-off run writes its figures to runs/signoff.csv (--record). A release run gives
+# SIGNOFF_FLAGS=--release: every bar of a release, and the figures compared with that file
+SIGNOFF_FLAGS ?= --record
+
 # both levels from RTL to GDS, the project's own checks and a whole sign-off run of each,
 # the partition first because the top reads its views
 .PHONY: signoff
 signoff:
 	$(MAKE) DESIGN=view_engine gds views routed_picture report STAGE=8_final
 	$(MAKE) DESIGN=view_engine check slvt scan-shift CHECK_DEF=build/view_engine/8_final.def
-	signoff run signoff/view_engine.toml --record
+	signoff run signoff/view_engine.toml $(SIGNOFF_FLAGS)
 	$(MAKE) DESIGN=palani_bp gds views routed_picture report STAGE=8_final
 	$(MAKE) DESIGN=palani_bp check slvt scan-shift four-state flat-timing port-clocks CHECK_DEF=build/palani_bp/8_final.def
-	signoff run signoff/palani_bp.toml --record
+	signoff run signoff/palani_bp.toml $(SIGNOFF_FLAGS)
 	$(MAKE) eco-signoff
 
 # the kit update by ECO on the frozen databases just built, each level with the own checks and
@@ -192,12 +196,12 @@ eco-signoff:
 	$(MAKE) DESIGN=view_engine eco
 	$(MAKE) DESIGN=view_engine slvt scan-shift SLVT_DEF=build/eco/view_engine/8_final.def \
 	  SCAN_NETLIST=build/eco/view_engine/8_final.v SCAN_BUILD=build/eco/scan/view_engine
-	signoff run signoff/view_engine_eco.toml --record
+	signoff run signoff/view_engine_eco.toml $(SIGNOFF_FLAGS)
 	$(MAKE) DESIGN=palani_bp eco
 	$(MAKE) DESIGN=palani_bp slvt scan-shift SLVT_DEF=build/eco/palani_bp/8_final.def \
 	  SCAN_NETLIST=build/eco/palani_bp/8_final.v SCAN_PARTITIONS=build/eco SCAN_BUILD=build/eco/scan/palani_bp
 	$(MAKE) DESIGN=palani_bp $(ECO_FLAT) flat-timing
-	signoff run signoff/palani_bp_eco.toml --record
+	signoff run signoff/palani_bp_eco.toml $(SIGNOFF_FLAGS)
 	$(MAKE) handoff
 
 clean:
