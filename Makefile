@@ -190,7 +190,7 @@ signoff:
 # the kit update by ECO on the frozen databases just built, each level with the own checks and
 # a whole sign-off run on the updated kit. make eco ends with the ECO's target check
 .PHONY: eco-signoff
-ECO_FLAT = ECO=1 PLATFORM_DIR=$(KIT_DIR) BUILD=build/eco/palani_bp \
+ECO_FLAT = ECO=1 PLATFORM_DIR=$(KIT_DIR) BUILD=build/eco/palani_bp $(ECO_TOP_SETTINGS) \
   ENGINE_NETLIST=build/eco/view_engine/8_final.v ENGINE_SPEF=build/eco/view_engine/reports/8_final.func.spef
 eco-signoff:
 	$(MAKE) DESIGN=view_engine eco

@@ -8,10 +8,13 @@ ECO_FROZEN := build/$(DESIGN)/8_final.odb
 ECO_ENGINE := build/eco/view_engine
 
 .PHONY: eco eco-stage
+# the top's ECO reads the partition's ECO'd views and layout; every make of the ECO'd top
+# (the stage, flat timing) must name them, or the stage runs again on the frozen views
+ECO_TOP_SETTINGS = ENGINE_VIEWS=$(ECO_ENGINE)/views MACRO_GDS=$(ECO_ENGINE)/8_final.gds
 eco: $(ECO_FROZEN) kit
 	$(if $(SYNTH_BLACKBOXES),$(MAKE) DESIGN=view_engine eco)
 	$(MAKE) DESIGN=$(DESIGN) ECO=1 PLATFORM_DIR=$(ECO_KIT) BUILD=$(ECO_BUILD) \
-	  $(if $(SYNTH_BLACKBOXES),ENGINE_VIEWS=$(ECO_ENGINE)/views MACRO_GDS=$(ECO_ENGINE)/8_final.gds) eco-stage
+	  $(if $(SYNTH_BLACKBOXES),$(ECO_TOP_SETTINGS)) eco-stage
 
 ifeq ($(ECO),1)
 

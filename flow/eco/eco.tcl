@@ -173,6 +173,21 @@ proc route_changes {changed} {
   }
 }
 
+# signal nets with two pins or more and no detailed wires
+proc unrouted_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set terms [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$terms >= 2 && [$net getWire] eq "NULL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 proc reroute {before changed} {
   set nets [changed_nets $before $changed]
   foreach net $nets {
@@ -244,7 +259,14 @@ for {set round 1} {$round <= 3} {incr round} {
   set changed [changed_cells $repaired]
   puts "cells changed by repair round $round: [llength $changed]"
   if {[llength $changed] == 0} {
+    # a repair that keeps no change can still have taken out the wires of the nets it tried
+    # (GRT-1347), and those are routed again
     global_route -end_incremental
+    set unrouted [unrouted_nets]
+    puts "nets without wires after repair round $round: [llength $unrouted]"
+    if {[llength $unrouted] > 0} {
+      route_changes {}
+    }
     break
   }
   legalize $changed
@@ -254,6 +276,12 @@ for {set round 1} {$round <= 3} {incr round} {
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# every signal net is routed
+set unrouted [unrouted_nets]
+if {[llength $unrouted] > 0} {
+  error "[llength $unrouted] signal nets have no wires, such as [[lindex $unrouted 0] getName]"
+}
 
 # fill
 filler_placement $::env(FILL_CELLS)
