@@ -1,11 +1,12 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had only the
-requirements and the plan. They worked concrete cases through it and reported
-the faults they could show, each with its failing case, and the plan was
-fixed before design began. Cases found later are added as C1 and C2, and
-C3 and C4 come from a review of the landed testbench and floorplan check.
+The plan was reviewed before any design work, with only the requirements
+and the plan at hand. Concrete cases were worked through it, each fault was
+written down with its failing case, and the plan was fixed before design
+began. Cases found later are added as C1 and C2. C3 to C7 come from a review
+of what had landed (testbench, floorplan check, README, run records and
+closure), and C8 from the first clean run of ``make signoff``.
 Testbench runs are runs of the top-level testbench.
 
 .. list-table::
@@ -183,3 +184,42 @@ Testbench runs are runs of the top-level testbench.
        and the planted fault ``floorplan_crowded_core`` (every second gate
        outside the scan chains placed twice, 62.8%), which fails it in the
        partition's sign-off faults check at 4acf81a
+   * - C5 README targets misstate limits and sizes
+     - The README's SLVT row read "near 25% at most", where the specification's
+       limit is 32% at each level; the drop row gave no split of the 2.5% a
+       rail; the cell rows gave no planned sizes.
+     - minor
+     - The targets table gives the 32% limit (25% is the design's own
+       margin for the ECO), the 2.5% a rail with its split (top 2.0%,
+       partition 0.5%), the planned sizes (partition 26,000; top 14,000 as
+       first estimated, 20,342 at synthesis) and the total against about
+       118,000. Each figure names its run and commit.
+     - the README's targets table, figures from the clean runs in
+       ``runs/README.rst``
+   * - C6 Run record said the flat timing script had not been seen to fail
+     - The top's record on routing and sign-off said so, while the planted
+       fault of flat timing had failed as it should in the third whole run.
+     - minor
+     - The record says when and how the fault failed (commit 43aff9f).
+     - *Clock tree, routing and the first sign-off runs of the top*
+   * - C7 The top leaves out the kit update's banned cells unannounced
+     - The top's synthesis bars every cell that the kit update bans, which
+       the specification's closure section and the README did not say.
+     - minor
+     - Both say so, with the measured cost: 20,376 cells and 3,158.8 um\ :sup:`2`
+       at synthesis against 20,918 cells (9,979 of them banned) and
+       3,152.5 um\ :sup:`2` with them allowed, 6.3 um\ :sup:`2` (0.2%).
+     - specification, section on closure (commit 759d666)
+   * - C8 Supply via 26 nm from an SRAM pin's wire on M4
+     - The first clean ``make signoff`` (0a73149) failed the top's DRC on
+       M4.S.2 (40 nm) at four points, the same point of the two mirrored
+       partition copies: a VIA45 of the partition's grid on the first 46 nm
+       of an SRAM's M4 supply bar, 26 nm from the router's wire into the
+       SRAM's ``we_in`` on the same track. The router is not given that
+       rule, and the partition's own run did not report it.
+     - serious
+     - The power grid of both levels removes any supply via within 40 nm
+       of a macro's M4 signal pin on an overlapping track (10 in the
+       partition, none at the top; commit 45c7457).
+     - the top's whole sign-off DRC in the second clean run; run record
+       *Supply vias beside the SRAMs' signal pins*

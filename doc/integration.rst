@@ -153,33 +153,85 @@ over the monitor.
 Hand-off views
 --------------
 
-All views are written into ``build/handoff/``. The views handed to the chip
-are those of the ECO'd design on the updated kit.
+``make handoff`` gathers four sets, each in its own folder of ``build/handoff/`` with a
+``MANIFEST.tsv`` that lists every file with its role, size, SHA-256 digest and source in the
+build. ``scripts/handoff.py`` writes them and stops on a missing or empty view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - folder
+     - level
+     - kit
+   * - ``installed/view_engine``
+     - the partition as frozen
+     - ASAP7 as installed
+   * - ``installed/palani_bp``
+     - the top as frozen, on the partition above
+     - ASAP7 as installed
+   * - ``updated/view_engine``
+     - the partition after the kit update's ECO
+     - ASAP7 with the kit update (``make kit``)
+   * - ``updated/palani_bp``
+     - the top after the kit update's ECO, on the ECO'd partition
+     - ASAP7 with the kit update
+
+The chip takes the ``updated`` sets. Each set holds:
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - contents
-     - make target
+     - file
+     - what it is for
    * - GDS
-     - the top with the four partitions merged
-     - ``make handoff``
+     - ``DESIGN.gds``
+     - the layout for the chip's merge and its DRC and LVS. The top's holds the four partitions.
+       The SRAMs are abstract (fakeram) and have no layout
+   * - DEF
+     - ``DESIGN.def``
+     - the routed layout, for the chip's extraction and power analysis
    * - LEF
-     - abstract of the top, with pins and routing obstructions
-     - ``make handoff``
-   * - Liberty
-     - timing model of the top in functional mode, at SS, TT and FF
-     - ``make handoff``
+     - ``DESIGN.lef``
+     - the abstract for the chip's floorplan and routing: outline, pins, obstructions and the
+       supply pins
    * - netlist
-     - Verilog of the top with ``view_engine``, scan chains stitched
-     - ``make handoff``
+     - ``DESIGN.v``
+     - Verilog with the stitched scan chains, for the chip's gate-level simulation,
+       equivalence and pattern generation. Tap and fill cells are left out
+   * - Liberty
+     - ``DESIGN_ss.lib``, ``DESIGN_tt.lib``, ``DESIGN_ff.lib``
+     - timing models of the functional mode at SS, TT and FF, each written in a session of its
+       own with no driving cell on the inputs, for the chip's timing
    * - SPEF
-     - parasitics of the top and of ``view_engine``
-     - ``make handoff``
+     - ``DESIGN.spef``
+     - parasitics extracted with the kit's rules, for timing with the netlist. The kit has one
+       set of extraction rules, which serves the slow and the fast corner
    * - SDC
-     - constraints for ``func`` and for ``shift``
-     - ``make handoff``
+     - ``DESIGN.func.sdc``, ``DESIGN.shift.sdc``
+     - the level's constraints in each mode. They source the sign-off machine's
+       ``sdc.tcl`` for the budget helpers
+
+The partition: view_engine
+--------------------------
+
+The top places four copies of ``view_engine`` in a 2 x 2 array; the north row is in R0 and the
+south row is mirrored (FS). A copy is 97.254 x 135.270 um.
+
+* Port budgets. In functional mode every input is registered beside its pin and every output
+  comes from a register, so the partition keeps half of the period (468.75 ps) inside on each
+  side; the flow's constraints give the top 55% of the period outside. Inputs are timed with a
+  BUFx4_ASAP7_75t_R driver and outputs with 10 fF. In shift mode each side has 5 ns.
+* Clock entry. ``clk_core`` enters at x = 43.0 um on the partition's south edge, on M3 like
+  the other pins. The insertion delay from the pin to the registers, as the timing
+  views give it at an input slew of 20 ps, is 258 to 289 ps at SS, 185 to 208 ps at TT and
+  144 to 162 ps at FF (views of the frozen partition). The top's tree places each partition's
+  registers 40 ps before the mean arrival of the top's own at SS.
+* Supply. VDD and VSS are the partition's M5 straps, 0.312 um wide and 36 a rail, every
+  2.7 um across the width and the full height of the core. The top reaches them from its M6 straps. The
+  partition's share of the static drop is 0.5% a rail, of the specification's 2.5%.
+* Scan. Four chains of 1,142 to 1,143 flops on ``scan_in[3:0]`` and ``scan_out[3:0]``, shifted
+  with ``scan_en`` high. The top links them as its chains 5 to 20.
 
 Scan
 ----
