@@ -103,7 +103,7 @@ name = "view_engine"
 lef = "$engine/views/view_engine.lef"
 gds = "$engine/8_final.gds"
 lib = { slow = "$engine/views/view_engine_ss.lib", typical = "$engine/views/view_engine_tt.lib", fast = "$engine/views/view_engine_ff.lib" }
-report = "build/eco/signoff/view_engine_eco/report.json"
+report = "build/signoff/view_engine_eco/report.json"
 
 [[macro]]
 name = "fakeram_256x64"
