@@ -6,6 +6,7 @@ ECO_KIT = $(KIT_DIR)
 ECO_BUILD := build/eco/$(DESIGN)
 ECO_FROZEN := build/$(DESIGN)/8_final.odb
 ECO_ENGINE := build/eco/view_engine
+ECO_CONFLICTS := $(BUILD)/reports/partition_conflicts.txt
 
 .PHONY: eco eco-stage
 # the top's ECO reads the partition's ECO'd views and layout; every make of the ECO'd top
@@ -39,10 +40,25 @@ eco-check: $(BUILD)/8_final.def
 	  --settings flow/$(DESIGN).mk --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) > $(REPORTS)/eco.check.txt \
 	  || { cat $(REPORTS)/eco.check.txt; exit 1; }
 	@cat $(REPORTS)/eco.check.txt
+	$(if $(SYNTH_BLACKBOXES),@$(PARTITION_CONFLICTS) --def $(BUILD)/8_final.def --out $(REPORTS)/partition_conflicts.eco.txt \
+	  && test ! -s $(REPORTS)/partition_conflicts.eco.txt \
+	  || { echo "eco-check: top nets still touch the partitions' new obstructions"; exit 1; })
 
 INPUTS_eco = $(ECO_FROZEN) $(FUNC_SDC) $(REPAIR_SDC) $(STAGE_SCRIPTS) $(wildcard flow/eco/*.tcl) \
-  $(PLATFORM_DIR)/KIT_UPDATE $(ECO_LIBS) flow/eco.mk
-$(BUILD)/eco.stamp: $(ECO_FROZEN)
+  $(PLATFORM_DIR)/KIT_UPDATE $(ECO_LIBS) $(MACRO_LEFS) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) $(MACRO_LIBS_TT) \
+  flow/eco.mk $(if $(SYNTH_BLACKBOXES),$(ECO_CONFLICTS))
+$(BUILD)/eco.stamp: $(ECO_FROZEN) $(if $(SYNTH_BLACKBOXES),$(ECO_CONFLICTS))
+
+# The top's nets that pass within spacing of what each partition's ECO'd abstract obstructs and
+# its frozen one did not; the top's ECO routes them again. The top's ECO'd layout must then
+# hold none (eco-check).
+PARTITION_CONFLICTS = python3 scripts/partition_conflicts.py --tech-lef $(TECH_LEF) \
+  --abstract $(ENGINE_VIEWS)/view_engine.lef --frozen-abstract build/view_engine/views/view_engine.lef \
+  --macro view_engine
+$(ECO_CONFLICTS): $(ECO_FROZEN:.odb=.def) $(ENGINE_VIEWS)/view_engine.lef build/view_engine/views/view_engine.lef \
+  scripts/partition_conflicts.py
+	@mkdir -p $(@D)
+	$(PARTITION_CONFLICTS) --def $(ECO_FROZEN:.odb=.def) --out $@
 
 # The frozen synthesized netlist with the same replacements, which sign-off proves the ECO'd
 # netlist equal to. The frozen one holds banned cells, which the updated kit no longer
@@ -66,6 +82,7 @@ $(BUILD)/8_final.odb: $(BUILD)/eco.stamp
 	@mkdir -p $(LOGS) $(REPORTS)
 	@cp $(ECO_FROZEN) $(BUILD)/frozen.odb
 	$(call run_logged,env ECO_START=$(BUILD)/frozen.odb ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_REROUTE=$(if $(SYNTH_BLACKBOXES),$(ECO_CONFLICTS)) \
 	  $(LAYOUT_TOOL) flow/eco/eco.tcl,$(LOGS)/eco.log)
 
 endif

@@ -188,8 +188,14 @@ proc unrouted_nets {} {
   return $nets
 }
 
-proc reroute {before changed} {
+proc reroute {before changed {extra {}}} {
   set nets [changed_nets $before $changed]
+  set names [lmap net $nets {$net getName}]
+  foreach net $extra {
+    if {[$net getName] ni $names} {
+      lappend nets $net
+    }
+  }
   foreach net $nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -208,9 +214,26 @@ global_route -start_incremental
 replace_banned $block $::env(REPORTS)/eco.replaced.txt
 global_connect
 
+# nets of the top that pass within spacing of obstructions that the partitions' ECO'd abstracts
+# hold and their frozen ones did not (scripts/partition_conflicts.py). The top was routed
+# around the frozen abstracts, and those nets would now touch the partitions' own wiring.
+set conflicts {}
+if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) ne ""} {
+  set file [open $::env(ECO_REROUTE)]
+  foreach name [split [string trim [read $file]] "\n"] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "ECO_REROUTE names no net $name"
+    }
+    lappend conflicts $net
+  }
+  close $file
+  puts "nets routed again against the partitions' ECO'd abstracts: [llength $conflicts]"
+}
+
 set changed [changed_cells $start]
 legalize $changed
-reroute $start $changed
+reroute $start $changed $conflicts
 
 # timing at the update
 # extracted with the update's rules. ss_cap raises every capacitance of that extraction by
