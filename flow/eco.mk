@@ -45,8 +45,8 @@ eco-check: $(BUILD)/8_final.def
 	  || { echo "eco-check: top nets still touch the partitions' new obstructions"; exit 1; })
 
 INPUTS_eco = $(ECO_FROZEN) $(FUNC_SDC) $(REPAIR_SDC) $(STAGE_SCRIPTS) $(wildcard flow/eco/*.tcl) \
-  $(PLATFORM_DIR)/KIT_UPDATE $(ECO_LIBS) $(MACRO_LEFS) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) $(MACRO_LIBS_TT) \
-  flow/eco.mk $(if $(SYNTH_BLACKBOXES),$(ECO_CONFLICTS))
+  $(PLATFORM_DIR)/KIT_UPDATE $(ECO_LIBS) flow/eco.mk \
+  $(if $(SYNTH_BLACKBOXES),$(MACRO_LEFS) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) $(MACRO_LIBS_TT) $(ECO_CONFLICTS))
 $(BUILD)/eco.stamp: $(ECO_FROZEN) $(if $(SYNTH_BLACKBOXES),$(ECO_CONFLICTS))
 
 # The top's nets that pass within spacing of what each partition's ECO'd abstract obstructs and
@@ -83,6 +83,7 @@ $(BUILD)/8_final.odb: $(BUILD)/eco.stamp
 	@cp $(ECO_FROZEN) $(BUILD)/frozen.odb
 	$(call run_logged,env ECO_START=$(BUILD)/frozen.odb ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_REROUTE=$(if $(SYNTH_BLACKBOXES),$(ECO_CONFLICTS)) \
+	  ECO_ABSTRACTS='$(if $(SYNTH_BLACKBOXES),$(ENGINE_VIEWS)/view_engine.lef)' \
 	  $(LAYOUT_TOOL) flow/eco/eco.tcl,$(LOGS)/eco.log)
 
 endif

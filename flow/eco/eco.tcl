@@ -214,6 +214,36 @@ global_route -start_incremental
 replace_banned $block $::env(REPORTS)/eco.replaced.txt
 global_connect
 
+# The frozen database holds the partitions' frozen abstracts, which the router would keep
+# routing around. Each partition takes its ECO'd abstract, read into a library of its own.
+if {[info exists ::env(ECO_ABSTRACTS)] && $::env(ECO_ABSTRACTS) ne ""} {
+  foreach lef $::env(ECO_ABSTRACTS) {
+    set name [file rootname [file tail $lef]]_eco
+    set copy $::env(BUILD)/$name.lef
+    file copy -force $lef $copy
+    read_lef -library $copy
+    set lib [[ord::get_db] findLib $name]
+    if {$lib eq "NULL"} {
+      error "the abstract $lef gave no library $name"
+    }
+    foreach master [$lib getMasters] {
+      set swapped 0
+      foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq [$master getName] && [$inst getMaster] ne $master} {
+          if {![$inst swapMaster $master]} {
+            error "[$inst getName] does not take the abstract $lef"
+          }
+          incr swapped
+        }
+      }
+      if {$swapped == 0} {
+        error "no instance of [$master getName] takes the abstract $lef"
+      }
+      puts "$swapped instances of [$master getName] take the ECO'd abstract $lef"
+    }
+  }
+}
+
 # nets of the top that pass within spacing of obstructions that the partitions' ECO'd abstracts
 # hold and their frozen ones did not (scripts/partition_conflicts.py). The top was routed
 # around the frozen abstracts, and those nets would now touch the partitions' own wiring.
