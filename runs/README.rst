@@ -8,8 +8,133 @@ written by ``signoff run --record``, and ``signoff/`` holds excerpts of those
 runs. Figures below come from the flow's own reports (``make report``) unless
 the row names a sign-off run. Slack is in ps, area in um2.
 
-Partition (view_engine)
------------------------
+Clean runs
+----------
+
+``make signoff`` from a fresh clone with an empty build folder and eight threads
+(``THREADS=8``): both levels from RTL to GDS, every own check, a whole sign-off
+run of each level with ``--record``, then the kit update's ECO at both levels with
+the same, then the hand-off views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - wall time
+     - result
+   * - 0a73149
+     - 55 min 28 s (stopped at the top's sign-off)
+     - partition SIGNOFF PASS; the top failed DRC on M4.S.2 at four points
+       (design review C8), and its ir rows in ``signoff/pending`` had nothing
+       under them (1.61% VDD, 1.16% VSS). The ECO did not run
+   * - f9ffd63
+     - 1 h 7 min 15 s (stopped at the ECO'd top's flat timing)
+     - SIGNOFF PASS for ``view_engine``, ``palani_bp`` and ``view_engine_eco``,
+       with every own check passing. The top's ECO passed its target check, but
+       the flat timing make that followed ran the top's ECO again on the frozen
+       partition views and stopped (see *Kit update ECO*)
+   * - 09bf894
+     - 1 h 3 min 43 s (stopped at the top's ECO check)
+     - SIGNOFF PASS for ``view_engine``, ``palani_bp`` and ``view_engine_eco``, each with the
+       lock compared (the clone stood beside the specification's lock), and every own check
+       passing. While the partition's ECO sign-off ran, the clone was brought to ece2730 (the
+       ECO'd top's report path) and bb523e7 (the top ECO's reroute of touching nets); no built
+       input of the three passing runs changed. The top's ECO check then found 53 top nets
+       still touching the partitions' new obstructions, and make stopped. The release runs
+       (``--release``) of the three passing configurations were made in this clone's build
+
+Figures of the clean runs (flow reports, the project's scripts and whole sign-off runs; slack in
+ps; the original design from f9ffd63, which 09bf894 repeats, and the ECO from 09bf894):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - view_engine
+     - view_engine, ECO
+     - palani_bp
+     - palani_bp, ECO
+   * - flow, final: setup SS / ss_cap, hold FF
+     - +64.9 / +58.2, +10.2
+     - +21.4 / +14.5, +11.3
+     - +18.1 / +16.1, +12.0
+     - +17.0 / +17.2, +12.2
+   * - sign-off: setup, hold
+     - +73.1, +9.8
+     - +31.1, +10.1
+     - +45.0, +10.5
+     - not signed off (+47.8, +11.9 in the failing run, working build at ece2730)
+   * - flat timing, func: setup SS, hold FF
+     -
+     -
+     - +9.2, +10.2
+     - +6.5, +11.3 (layout with the shorts, working build)
+   * - flat timing, shift: setup SS, hold FF
+     -
+     -
+     - +751.7, +10.2
+     - +748.6, +11.3 (same)
+   * - static drop VDD, VSS (sign-off)
+     - 0.33%, 0.24%
+     - 0.33%, 0.24%
+     - 1.61%, 1.16%
+     - not run
+   * - power on the workload, TT (sign-off)
+     - 47.7 mW
+     - 48.6 mW
+     - 233.9 mW
+     - not run
+   * - standard cells, cell area
+     - 32,109, 4,295.8 um2
+     - 33,840, 4,495.7 um2
+     - 28,491, 4,442.5 um2
+     - 28,491, 4,442.5 um2
+   * - SLVT share (``make slvt``)
+     - 6.0%
+     - 6.4%
+     - 10.5%
+     - 10.5%
+   * - hold delay cells (SI, D, other)
+     - 1,916 (1,004, 544, 368)
+     - 1,916, none added (counted on f9ffd63's ECO'd layout)
+     - 2,197 (131, 954, 1,112)
+     - 2,197
+   * - banned cells
+     - 9,677
+     - 0
+     - 0
+     - 0
+   * - resized and added by the ECO
+     -
+     - 175 of 32,117 (0.54%)
+     -
+     - 2 of 28,501 (0.01%)
+   * - scan shift
+     - 4 chains pass
+     - 4 chains pass
+     - 21 chains pass
+     - 21 chains pass
+   * - floorplan check
+     - pass (utilization 56.7% final)
+     - fails on utilization alone: 58.3% against the start's 52% within 6
+       (the specification plans near 70% at most after the ECO); run by hand
+       in the working build, not part of ``make signoff``
+     - pass, 16 of 16 planted cases fail
+     - pass, run by hand in the working build
+   * - four-state run from power-up (RTL)
+     -
+     -
+     - pass, 6,513 cycles
+     - RTL unchanged, not repeated
+
+The top's port registers, at SS (``make DESIGN=palani_bp port-clocks``, f9ffd63): clock latency
+485.6 to 529.0 ps, skew 0.5 to 40.0 ps by group (load_in 11.5, load_out 4.5, voxel_in 40.0,
+voxel_out 36.9 ps on ``clk_core``; ring_in 2.9, ring_out 0.5 ps on ``clk_ring`` at 180 ps).
+
+The first closure's stage tables below are kept as history.
+
+Partition (view_engine), first closure
+--------------------------------------
 
 Stages of the run at commit ca6251e (flow unchanged since 0241371), SS for
 setup and FF for hold, with the flow's raised-capacitance corner (ss_cap):
@@ -68,8 +193,8 @@ setup and FF for hold, with the flow's raised-capacitance corner (ss_cap):
      - 4,294.6
      - 5.8%
 
-Top (palani_bp)
----------------
+Top (palani_bp), first closure
+------------------------------
 
 Stages of the run at commit ca6251e, on the partition's views:
 
@@ -160,3 +285,17 @@ Records
        partition's own views
    * - ``palani_bp/06_routing_and_signoff.rst``
      - the top's clock tree, routing, GDS and first sign-off runs
+   * - ``palani_bp/07_scan_restitch.rst``
+     - the top's chains stitched again by clock branch after the tree
+       (hold cells 7,306 to 1,654 on the first grid)
+   * - ``palani_bp/08_clock_tree.rst``
+     - the top's clock tree read; no shorter trunk
+   * - ``palani_bp/09_static_drop.rst``
+     - where the top's static drop is spent, and the grid designed from it
+       (5.27% to 1.61% on VDD)
+   * - ``view_engine/06_sram_pin_vias.rst``
+     - no supply via beside an SRAM's signal pin (M4.S.2)
+   * - ``kit_update.rst``
+     - the kit update applied by script to a copy of the platform
+   * - ``eco.rst``
+     - the kit update's ECO at both levels

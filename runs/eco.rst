@@ -23,12 +23,209 @@ Sign-off uses ``signoff/view_engine_eco.toml`` and ``signoff/palani_bp_eco.toml`
 include the locked limits of the level, read the updated Liberty and extraction rules under
 ``[[corner]]`` and hold a ``[frozen]`` table against the frozen database.
 
+On the closed databases
+-----------------------
+
+The ECO ran on the databases of the closure (partition straps of 0.312 um, the top's new
+mesh and restitched chains), as ``make signoff`` builds them from an empty build folder. The
+partition's figures come from the clean run at f9ffd63, whose partition ECO passed a whole
+sign-off run (and again at 09bf894); the top's from the working build, whose ECO'd top is not
+signed off (see *The ECO'd top* below).
+
+.. list-table:: Banned cells of the frozen partition, by master over all threshold voltages
+   :header-rows: 1
+
+   * - banned master
+     - cells
+   * - INVxp33
+     - 2,095
+   * - OAI22xp33
+     - 1,809
+   * - NOR2xp33
+     - 1,521
+   * - OAI322xp33
+     - 1,092
+   * - NAND2xp33
+     - 740
+   * - AOI21xp33
+     - 522
+   * - OAI21xp33
+     - 507
+   * - AOI22xp33
+     - 330
+   * - AOI222xp33
+     - 180
+   * - A2O1A1Ixp33
+     - 174
+   * - NAND3xp33
+     - 141
+   * - O2A1O1Ixp33
+     - 103
+   * - NOR3xp33
+     - 82
+   * - OAI32xp33
+     - 75
+   * - OAI321xp33
+     - 69
+   * - AOI31xp33
+     - 53
+   * - OAI31xp33
+     - 43
+   * - AOI32xp33
+     - 41
+   * - OAI331xp33
+     - 34
+   * - AOI321xp33
+     - 32
+   * - AOI311xp33
+     - 12
+   * - OAI311xp33
+     - 9
+   * - OAI222xp33
+     - 5
+   * - OAI33xp33
+     - 3
+   * - AOI331xp33
+     - 3
+   * - OAI332xp33
+     - 1
+   * - AOI33xp33
+     - 1
+   * - total
+     - 9,677
+
+No AOI333 or OAI333 cell was used, and the top holds no banned cell.
+
+.. list-table:: ECO targets (``scripts/check_eco.py``, ``make eco``)
+   :header-rows: 1
+
+   * - figure
+     - view_engine
+     - palani_bp
+     - limit
+   * - banned instances left
+     - 0
+     - 0
+     - 0
+   * - banned cells replaced
+     - 9,677, with 1,731 second cells
+     - 0
+     -
+   * - resized and added, apart from replacements
+     - 175 of 32,117 (0.54%)
+     - 2 of 28,501 (0.01%)
+     - 4%
+   * - SLVT share
+     - 6.4% (6.0% frozen)
+     - 10.5% (10.5% frozen)
+     - 32%
+   * - macros, partitions, ports and outline moved
+     - none
+     - none
+     - none
+
+.. list-table:: Slack in ps before and after
+   :header-rows: 1
+
+   * - figure
+     - view_engine
+     - palani_bp
+   * - flow, frozen, installed kit: SS / ss_cap / FF hold
+     - +64.9 / +58.2 / +10.2
+     - +18.1 / +16.1 / +12.0
+   * - ECO session after the replacements, before repair: setup / hold
+     - -120.2 / +11.3
+     - +9.0 / +12.2
+   * - flow, ECO'd, updated kit: SS / ss_cap / FF hold
+     - +21.4 / +14.5 / +11.3
+     - +17.0 / +17.2 / +12.2
+   * - sign-off, frozen, installed kit: setup / hold
+     - +73.1 / +9.8
+     - +45.0 / +10.5
+   * - sign-off, ECO'd, updated kit: setup / hold
+     - +31.1 / +10.1
+     - not signed off; +47.8 / +11.9 in the failing whole run (ece2730)
+   * - flat timing, func: setup SS / hold FF
+     -
+     - +9.2 / +10.2 frozen; +6.5 / +11.3 ECO'd (trial in the working build)
+
+The partition's repair resized 249 cells in its first round and kept 175; its detailed route
+closed after the stage's second legalization with padding. The top's repair resized two
+buffers (``rebuffer1659`` and ``rebuffer1677``) for setup at SS.
+
+Static drop after the ECO: 0.33% on VDD and 0.24% on VSS in the partition (unchanged), and
+not judged at the top, whose run stopped on the partition report's path (fixed in ece2730).
+Power on the workload: 48.6 mW for the partition (47.7 frozen); not judged at the top.
+
+Found on the way
+~~~~~~~~~~~~~~~~
+
+- A make of the partition called from the top's settings inherited the top's exported macro
+  timing lists and the top's ``MACRO_GDS``; the partition's settings now name their own
+  (commit 7fa657f).
+- The flat timing of the ECO'd top in ``make signoff`` did not name the partition's ECO'd
+  views, so make ran the top's ECO again on the frozen views (clean run at f9ffd63). That run
+  showed a fault of the stage: a repair round that kept no change had still taken out the
+  detailed wires of 58 nets (GRT-1347), and the stage wrote a layout with those nets open,
+  which extraction refused (RCX-0577, 58 faults). The stage now routes such nets again, and
+  stops if any signal net is left without wires; on the same bad input it found and routed
+  the 58 nets (commit 5a7f26e).
+
+The ECO'd top
+~~~~~~~~~~~~~
+
+A whole sign-off run of the ECO'd top in the working build (code of ece2730, before the fixes
+below; not part of a clean run) failed::
+
+  FAIL  lvs          6 of 7 items passed, 1732 s
+          fail shorts: 4 shorts: VDD to _07108_ to _07114_ to net1394, net1373 to net3051 to
+          net3090 to net3874, net4530 to the inside of u_engine_1, net1059 to the inside of u_engine_3
+  FAIL  drc          3 of 5 items passed, 2321 s
+          fail rule/M4.AUX.3: 2 of 'M4 may not bend' ...
+          fail rule/M5.AUX.3: 21 of 'M5 may not bend' ...
+  FAIL  routing      3 of 14 items passed, 3004 s
+  SIGNOFF FAIL palani_bp_eco (not signed off): 24 passed; failed: routing, power, ir, drc, lvs, levels, record
+
+Power, ir and levels failed on the partition report's path, fixed in ece2730; record needs a
+row that a passing run would write. Slack passed (setup +47.8 ps, hold +11.9 ps).
+
+Cause. The shorted nets lie over the partitions (x 203 to 305 um). The partition's abstract
+obstructs its own shapes on M1 to M5 one by one, and the top was routed, and its M5 straps
+laid, through the gaps. The partition's ECO put wiring into some of those gaps (1,500 new
+obstruction shapes on M2 to M5), which the top's frozen wires and straps now touch.
+
+Attempts, none of which closed:
+
+1. ``scripts/partition_conflicts.py`` lists the top nets within spacing of obstructions that
+   the ECO'd abstract holds and the frozen one did not: 97 nets, among them all 9 of the
+   shorts; on the frozen abstract alone it finds none, so it fails on the bad input and not on
+   the good one. Routing them again (commit bb523e7) left 53 in place, because the frozen
+   database carries the frozen abstract, which the router kept routing around.
+2. Each partition instance takes the ECO'd abstract, read into a library of its own, before
+   the reroute (commit 91b0170). The router then closed all but 4 violations, Metal Spacing
+   and a Short on M5 between the top's own VDD and VSS straps over ``u_engine_0`` and
+   ``u_engine_2`` and the partition's new wires; the ECO may not move the top's grid, so the
+   stage stops (``detailed route of the ECO does not close after 4 attempts``).
+3. A partition ECO routed on M2 to M4 alone (tried in the working build, not committed)
+   needed 313 resized cells (0.97%) and moved the conflicts to M4: 376 top nets.
+
+What limits it: the partition's abstract leaves M1 to M5 open over the partition, and the top
+uses them. The next step is a keep-out of the top's wires and straps over each copy as routing
+obstructions in the partition's ECO, or an abstract that blocks the partition's layers whole,
+which changes the frozen top and its closure.
+
+First trial, on the first closure's databases
+---------------------------------------------
+
+This trial came before the closure changed both frozen databases. Its open items (the record
+rows, the top's frozen check, the whole runs) were taken up on the closed databases above.
+
 Figures below come from commit eb92924 on the partition database that the whole sign-off run
 at 9867681 passed, and on the top database routed before the chains were stitched again in
 bf96ba0 (7,306 hold cells).
 
 Replacements
-------------
+~~~~~~~~~~~~
 
 Six of the 30 banned masters of a threshold voltage have an allowed master of the same
 function and footprint, and six more one of the same function at the next drive, which is
@@ -128,7 +325,7 @@ The partition held 9,602 banned cells. The top was synthesized without them and 
 No AOI333 or OAI333 cell was used in the partition.
 
 Placement and routing
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 The fill is removed, the banned cells are replaced in place, and detailed placement legalizes
 the changed cells with every other cell locked. Seven cells moved over 12 rows, the farthest by
@@ -147,7 +344,7 @@ again. That closed with no violation at the second attempt, for 32 cells. The sa
 covers a detailed route that stops on a pin without an access point (DRT-1231).
 
 Timing
-------
+~~~~~~
 
 The stage times the routed layout from extraction with the updated rules. Note that the flow's
 ``ss`` corner on the updated kit already carries the capacitance rise, and ``ss_cap`` raises
@@ -199,7 +396,7 @@ changed nothing.
      - +8.0
 
 ECO targets
------------
+~~~~~~~~~~~
 
 .. list-table:: ``scripts/check_eco.py`` against the frozen level
    :header-rows: 1
@@ -233,7 +430,7 @@ The partition's cells grew from 32,158 to 33,895 and its cell area from 4,294.6 
 4,496.3 um2 (utilization 56.1% to 57.7%).
 
 Sign-off of the partition
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/view_engine_eco.toml`` ran once whole on the ECO'd partition (the files
 of eb92924, which the stage writes again unchanged). A first whole run had been stopped after
@@ -293,7 +490,7 @@ replacement changes the gate's structure and the changed cells are legalized. Th
 equivalence and RTL checks and ``scripts/check_eco.py`` cover them instead.
 
 The top
--------
+~~~~~~~
 
 The top holds no banned cell, and on the updated kit with the partition's ECO'd views its
 ECO session read setup +19.7 ps and hold +8.0 ps, so nothing was repaired and the ECO'd layout
@@ -333,7 +530,7 @@ updated kit and the partition's ECO'd netlist and parasitics (``ENGINE_NETLIST``
 partition netlist.
 
 Not run or open
----------------
+~~~~~~~~~~~~~~~
 
 - The record check of both levels needs a row from ``signoff run --record`` in
   ``runs/signoff.csv``.
