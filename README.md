@@ -43,7 +43,7 @@ Open items and known weaknesses:
 - The ECO'd top (`palani_bp_eco`). The top was routed over the partitions on
   M2 to M5 through the gaps that the frozen partition abstract leaves, and its
   M5 straps run there too. The partition's ECO wired some of those gaps, and
-  its last whole run (working build, ece2730) read 4 LVS shorts, 23 DRC
+  the ECO'd top's last whole run (working build, ece2730) read 4 LVS shorts, 23 DRC
   markers and 11 routing items. Three attempts missed: routing the 97 touching
   nets again against the frozen abstract (53 stayed); with the ECO'd abstract
   swapped in, the router closed all but 4 violations against the top's own
