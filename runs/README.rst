@@ -42,6 +42,7 @@ the same, then the hand-off views.
        input of the three passing runs changed. The top's ECO check then found 53 top nets
        still touching the partitions' new obstructions, and make stopped. The release runs
        (``--release``) of the three passing configurations were made in this clone's build
+       and all three gave SIGNOFF PASS with the record compared (``signoff/release.txt``)
 
 Figures of the clean runs (flow reports, the project's scripts and whole sign-off runs; slack in
 ps; the original design from f9ffd63, which 09bf894 repeats, and the ECO from 09bf894):

@@ -30,6 +30,11 @@ between the top's M5 straps over the partitions and the partition's new M5
 wiring, and `make signoff` stops there. The items stand in `signoff/pending`;
 see *Open items* below and the run record *Kit update ECO*.
 
+Release runs (`signoff run --release`, in the clean run's build, records compared
+with `runs/signoff.csv`): SIGNOFF PASS for `view_engine`, `palani_bp` and
+`view_engine_eco` (`runs/signoff/release.txt`). The ECO'd top was not run, and
+no release tag is set while it is open.
+
 The machine's `signoff` command is the project's sign-off; only its SIGNOFF
 PASS counts as signed off. `signoff/pending` holds the ECO'd top's items alone.
 
