@@ -7,13 +7,18 @@ ECO_BUILD := build/eco/$(DESIGN)
 ECO_FROZEN := build/$(DESIGN)/8_final.odb
 ECO_ENGINE := build/eco/view_engine
 ECO_CONFLICTS := $(BUILD)/reports/partition_conflicts.txt
+# the partition's ECO keeps clear of the top's wiring over its copies, read from the frozen top
+ECO_PARENT := palani_bp
+ECO_PARENT_FROZEN := build/$(ECO_PARENT)/8_final.odb
+ECO_KEEPOUT := $(BUILD)/keepout.txt
+ECO_KEEPOUT_LAYERS := M1 V1 M2 V2 M3 V3 M4 V4 M5
 
 .PHONY: eco eco-stage
 # the top's ECO reads the partition's ECO'd views and layout; every make of the ECO'd top
 # (the stage, flat timing) must name them, or the stage runs again on the frozen views
 ECO_TOP_SETTINGS = ENGINE_VIEWS=$(ECO_ENGINE)/views MACRO_GDS=$(ECO_ENGINE)/8_final.gds
 eco: $(ECO_FROZEN) kit
-	$(if $(SYNTH_BLACKBOXES),$(MAKE) DESIGN=view_engine eco)
+	$(if $(SYNTH_BLACKBOXES),$(MAKE) DESIGN=view_engine eco,$(MAKE) DESIGN=$(ECO_PARENT) final)
 	$(MAKE) DESIGN=$(DESIGN) ECO=1 PLATFORM_DIR=$(ECO_KIT) BUILD=$(ECO_BUILD) \
 	  $(if $(SYNTH_BLACKBOXES),$(ECO_TOP_SETTINGS)) eco-stage
 
@@ -46,8 +51,21 @@ eco-check: $(BUILD)/8_final.def
 
 INPUTS_eco = $(ECO_FROZEN) $(FUNC_SDC) $(REPAIR_SDC) $(STAGE_SCRIPTS) $(wildcard flow/eco/*.tcl) \
   $(PLATFORM_DIR)/KIT_UPDATE $(ECO_LIBS) flow/eco.mk \
-  $(if $(SYNTH_BLACKBOXES),$(MACRO_LEFS) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) $(MACRO_LIBS_TT) $(ECO_CONFLICTS))
-$(BUILD)/eco.stamp: $(ECO_FROZEN) $(if $(SYNTH_BLACKBOXES),$(ECO_CONFLICTS))
+  $(if $(SYNTH_BLACKBOXES),$(MACRO_LEFS) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) $(MACRO_LIBS_TT) $(ECO_CONFLICTS),$(ECO_KEEPOUT))
+$(BUILD)/eco.stamp: $(ECO_FROZEN) $(if $(SYNTH_BLACKBOXES),$(ECO_CONFLICTS),$(ECO_KEEPOUT))
+
+# The top passes wires, vias and supply straps over the partition through the gaps of the
+# frozen partition's abstract. The partition's ECO takes every such shape of the frozen top, on
+# the partition's layers and over any of its copies, as a routing obstruction, so that its new
+# wiring keeps the layer's spacing from them (flow/eco/keepout.tcl). Wires onto the
+# partition's pins are cut back around the pins.
+INPUTS_keepout = $(ECO_PARENT_FROZEN) flow/eco/keepout.tcl flow/eco.mk
+$(BUILD)/keepout.stamp: $(ECO_PARENT_FROZEN)
+$(ECO_KEEPOUT): $(BUILD)/keepout.stamp
+	@mkdir -p $(LOGS)
+	$(call run_logged,env KEEPOUT_TOP=$(ECO_PARENT_FROZEN) KEEPOUT_MACRO=$(DESIGN) \
+	  KEEPOUT_LAYERS='$(ECO_KEEPOUT_LAYERS)' KEEPOUT_MARGIN=1 KEEPOUT_PIN_CLEARANCE=0.1 KEEPOUT_OUT=$@ \
+	  $(LAYOUT_TOOL) flow/eco/keepout.tcl,$(LOGS)/keepout.log)
 
 # The top's nets that pass within spacing of what each partition's ECO'd abstract obstructs and
 # its frozen one did not; the top's ECO routes them again. The top's ECO'd layout must then
@@ -84,6 +102,7 @@ $(BUILD)/8_final.odb: $(BUILD)/eco.stamp
 	$(call run_logged,env ECO_START=$(BUILD)/frozen.odb ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_REROUTE=$(if $(SYNTH_BLACKBOXES),$(ECO_CONFLICTS)) \
 	  ECO_ABSTRACTS='$(if $(SYNTH_BLACKBOXES),$(ENGINE_VIEWS)/view_engine.lef)' \
+	  ECO_KEEPOUT=$(if $(SYNTH_BLACKBOXES),,$(ECO_KEEPOUT)) \
 	  $(LAYOUT_TOOL) flow/eco/eco.tcl,$(LOGS)/eco.log)
 
 endif

@@ -206,6 +206,28 @@ proc reroute {before changed {extra {}}} {
   route_changes $changed
 }
 
+# The top's wiring over the partition's copies, as routing obstructions while the ECO routes
+# (flow/eco/keepout.tcl). They are taken out before the database is written, so that neither
+# the layout nor the abstract holds them.
+set keepout {}
+if {[info exists ::env(ECO_KEEPOUT)] && $::env(ECO_KEEPOUT) ne ""} {
+  set file [open $::env(ECO_KEEPOUT)]
+  set tech [ord::get_db_tech]
+  foreach line [split [string trim [read $file]] "\n"] {
+    lassign $line name x0 y0 x1 y1
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL" || ![string is integer -strict $y1]} {
+      error "ECO_KEEPOUT: cannot read '$line'"
+    }
+    lappend keepout [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
+  }
+  close $file
+  if {[llength $keepout] == 0} {
+    error "ECO_KEEPOUT $::env(ECO_KEEPOUT) holds no shapes"
+  }
+  puts "routing obstructions from the top's wiring over the partition: [llength $keepout]"
+}
+
 remove_fillers
 set start [cell_state]
 
@@ -334,6 +356,10 @@ report_tns
 set unrouted [unrouted_nets]
 if {[llength $unrouted] > 0} {
   error "[llength $unrouted] signal nets have no wires, such as [[lindex $unrouted 0] getName]"
+}
+
+foreach obstruction $keepout {
+  odb::dbObstruction_destroy $obstruction
 }
 
 # fill
