@@ -145,4 +145,4 @@ name = "eco_without_kit_update"
 build = "sed -i 's#^ECO_KIT = .*#ECO_KIT = build/eco#' flow/eco.mk"
 command = "make -n -o build/view_engine/8_final.odb -o kit DESIGN=view_engine eco"
 says = "which holds no kit update"
-needs = ["build/kit/asap7_update", "build/view_engine/8_final.odb", "build/view_engine/1_synth.v"]
+needs = ["build/kit/asap7_update", "build/view_engine/8_final.odb", "build/view_engine/1_synth.v", "build/palani_bp/8_final.odb"]
