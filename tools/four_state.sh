@@ -6,6 +6,7 @@ poppy=${POPPY:-poppy}
 threads=${THREADS:-4}
 build=${FOUR_STATE_BUILD:-build/four_state}
 patch_file=
+netlists=()
 
 while [ $# -gt 0 ]; do
   case "$1" in
@@ -13,8 +14,12 @@ while [ $# -gt 0 ]; do
       patch_file=$2
       shift 2
       ;;
+    --netlist)
+      netlists+=("$2")
+      shift 2
+      ;;
     *)
-      echo "usage: $0 [--patch FILE]"
+      echo "usage: $0 [--patch FILE] [--netlist TOP.v --netlist PARTITION.v ...]"
       exit 2
       ;;
   esac
@@ -34,10 +39,21 @@ if [ -n "$patch_file" ]; then
   files=$build/files.f
 fi
 
+# Netlists in place of the RTL: the kit's cell models, the SRAM models and the bench's packages,
+# with each netlist copied as the scan shift simulation copies it (flop outputs delayed by
+# 10 ps, cells of every Vt on the RVT models)
+if [ ${#netlists[@]} -gt 0 ]; then
+  if ! python3 scripts/netlist_simulation.py --build "$build" --files "$build/files.f" "${netlists[@]}"; then
+    echo "four-state: FAIL, the netlists could not be prepared"
+    exit 1
+  fi
+  files=$build/files.f
+fi
+
 # every register and memory starts unknown, and the bench's port checks stop the run on an unknown
 # control output once the reset has acted in its domain
 log=$build/power_up.log
-"$poppy" sim -f "$files" --top palani_bp_tb --threads "$threads" --seed 1 \
+"$poppy" sim -f "$files" --top palani_bp_tb --threads "$threads" --seed 1 ${netlists:+-nospecify} \
   +test=power_up +period_ns=0.9375 > "$log" 2>&1
 code=$?
 

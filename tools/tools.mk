@@ -63,3 +63,11 @@ flat-timing: $(FLAT_TIMING_INPUTS)
 	    > $(LOGS)/flat_timing.$$mode.$$corner.log 2>&1 || failed=1; \
 	  grep -h -e '^flat ' -e 'Error' $(LOGS)/flat_timing.$$mode.$$corner.log; \
 	done; done; exit $$failed
+
+# the same run on the routed netlists of the top and the partition (FOUR_STATE_NETLISTS), with
+# the kit's cell models
+.PHONY: four-state-netlist
+FOUR_STATE_NETLISTS ?= $(BUILD)/8_final.v $(ENGINE_NETLIST)
+four-state-netlist:
+	POPPY=$(POPPY) THREADS=$(THREADS) FOUR_STATE_BUILD=$(BUILD)/four_state \
+	  tools/four_state.sh $(foreach netlist,$(FOUR_STATE_NETLISTS),--netlist $(netlist))
