@@ -19,6 +19,26 @@ palani_bp,setup_slack_ns,0.044953
 palani_bp,synth_cells,20342
 palani_bp,timed_endpoints,30488
 palani_bp,wire_length_um,434096
+palani_bp_eco,bench_cycles,35186
+palani_bp_eco,bench_cycles_per_voxel,2
+palani_bp_eco,bench_first_voxel_cycles,52
+palani_bp_eco,bench_steady_end_ns,32472.2
+palani_bp_eco,bench_steady_start_ns,9419.86
+palani_bp_eco,bench_updates_per_cycle,2
+palani_bp_eco,cell_area_um2,4442.51
+palani_bp_eco,core_area_um2,109472
+palani_bp_eco,die_area_um2,110918
+palani_bp_eco,excepted_endpoints,320
+palani_bp_eco,exceptions,14
+palani_bp_eco,hold_slack_ns,0.011979
+palani_bp_eco,max_delays_ns,0.9375
+palani_bp_eco,pass_efficiency,1
+palani_bp_eco,period_ns,0.9375
+palani_bp_eco,power_mw,237.523
+palani_bp_eco,setup_slack_ns,0.042942
+palani_bp_eco,synth_cells,20342
+palani_bp_eco,timed_endpoints,30488
+palani_bp_eco,wire_length_um,433996
 view_engine,bench_cycles,35186
 view_engine,bench_cycles_per_voxel,2
 view_engine,bench_first_voxel_cycles,52
@@ -43,15 +63,15 @@ view_engine_eco,bench_first_voxel_cycles,52
 view_engine_eco,bench_steady_end_ns,32472.2
 view_engine_eco,bench_steady_start_ns,9419.86
 view_engine_eco,bench_updates_per_cycle,2
-view_engine_eco,cell_area_um2,4495.73
+view_engine_eco,cell_area_um2,4495.93
 view_engine_eco,core_area_um2,12658
 view_engine_eco,die_area_um2,13155.5
 view_engine_eco,excepted_endpoints,0
 view_engine_eco,exceptions,1
-view_engine_eco,hold_slack_ns,0.010083
+view_engine_eco,hold_slack_ns,0.010069
 view_engine_eco,period_ns,0.9375
-view_engine_eco,power_mw,48.586
-view_engine_eco,setup_slack_ns,0.031114
+view_engine_eco,power_mw,48.5872
+view_engine_eco,setup_slack_ns,0.031188
 view_engine_eco,synth_cells,28271
 view_engine_eco,timed_endpoints,23627
-view_engine_eco,wire_length_um,159693
+view_engine_eco,wire_length_um,159769
