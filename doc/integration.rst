@@ -176,8 +176,7 @@ build. ``scripts/handoff.py`` writes them and stops on a missing or empty view.
      - the top after the kit update's ECO, on the ECO'd partition
      - ASAP7 with the kit update
 
-The chip is to take the ``updated`` sets, but the ECO'd top is not signed off and ``make
-handoff`` stops at the top's ECO until it is; the ``installed`` sets are signed off. Each set
+The chip is to take the ``updated`` sets; all four sets are signed off (clean run at 813dff7). Each set
 holds:
 
 .. list-table::
@@ -234,6 +233,10 @@ south row is mirrored (FS). A copy is 97.254 x 135.270 um.
   partition's share of the static drop is 0.5% a rail, of the specification's 2.5%.
 * Scan. Four chains of 1,142 to 1,143 flops on ``scan_in[3:0]`` and ``scan_out[3:0]``, shifted
   with ``scan_en`` high. The top links them as its chains 5 to 20.
+* Routing over the partition. The abstract obstructs the partition's own shapes on M1 to M5
+  one by one, and the top routes signals and lays its M5 straps over the copies through the
+  gaps. A later change inside the partition must keep clear of those shapes: the kit update's
+  ECO reads them from the frozen top and routes around them (``flow/eco/keepout.tcl``).
 
 Kit update
 ----------
@@ -243,7 +246,7 @@ The ``updated`` sets are the frozen design after the kit update's ECO (see the r
 raises wire capacitance by 10% on M1 to M5 and 6% on M6 and M7. No RTL changed, and no
 macro, port, pin, partition or supply strap moved.
 
-.. list-table:: ECO summary (clean runs at f9ffd63 and 09bf894; the top from the working build), slack in ps
+.. list-table:: ECO summary (clean run at 813dff7), slack in ps
    :header-rows: 1
 
    * - figure
@@ -253,19 +256,19 @@ macro, port, pin, partition or supply strap moved.
      - 9,677, 1,731 of them by two cells
      - none held
    * - resized or added apart from the replacements (limit 4%)
-     - 175 of 32,117 (0.54%)
+     - 165 of 32,117 (0.51%)
      - 2 of 28,501 (0.01%)
    * - sign-off setup / hold, frozen on the installed kit
      - +73.1 / +9.8
      - +45.0 / +10.5
    * - sign-off setup / hold, ECO'd on the updated kit
-     - +31.1 / +10.1
-     - not signed off (see the README)
+     - +31.2 / +10.1
+     - +42.9 / +12.0
    * - static drop VDD / VSS, ECO'd
      - 0.33% / 0.24% (share 0.5%)
-     - not judged (share 2.0%)
+     - 1.64% / 1.19% (share 2.0%)
    * - SLVT share, ECO'd (limit 32%)
-     - 6.4%
+     - 6.3%
      - 10.5%
 
 Scan

@@ -44,8 +44,17 @@ the same, then the hand-off views.
        (``--release``) of the three passing configurations were made in this clone's build
        and all three gave SIGNOFF PASS with the record compared (``signoff/release.txt``)
 
+   * - 813dff7
+     - 2 h 3 min 41 s
+     - SIGNOFF PASS for all four configurations, ``view_engine``, ``palani_bp``,
+       ``view_engine_eco`` and ``palani_bp_eco``, with every own check of ``make signoff``
+       passing, and ``make handoff`` after them. The partition's ECO kept clear of the top's
+       wiring over its copies (keep-out, commit 7310963). The lock was not compared in this
+       clone; the release runs in a clone beside it compared it (``signoff/release.txt``)
+
 Figures of the clean runs (flow reports, the project's scripts and whole sign-off runs; slack in
-ps; the original design from f9ffd63, which 09bf894 repeats, and the ECO from 09bf894):
+ps; the original design from f9ffd63, which 09bf894 and 813dff7 repeat, and the ECO from
+813dff7):
 
 .. list-table::
    :header-rows: 1
@@ -57,47 +66,47 @@ ps; the original design from f9ffd63, which 09bf894 repeats, and the ECO from 09
      - palani_bp, ECO
    * - flow, final: setup SS / ss_cap, hold FF
      - +64.9 / +58.2, +10.2
-     - +21.4 / +14.5, +11.3
+     - +20.9 / +11.3, +10.8
      - +18.1 / +16.1, +12.0
-     - +17.0 / +17.2, +12.2
+     - +16.7 / +17.0, +12.2
    * - sign-off: setup, hold
      - +73.1, +9.8
-     - +31.1, +10.1
+     - +31.2, +10.1
      - +45.0, +10.5
-     - not signed off (+47.8, +11.9 in the failing run, working build at ece2730)
+     - +42.9, +12.0
    * - flat timing, func: setup SS, hold FF
      -
      -
      - +9.2, +10.2
-     - +6.5, +11.3 (layout with the shorts, working build)
+     - +6.2, +10.8
    * - flat timing, shift: setup SS, hold FF
      -
      -
      - +751.7, +10.2
-     - +748.6, +11.3 (same)
+     - +748.6, +10.8
    * - static drop VDD, VSS (sign-off)
      - 0.33%, 0.24%
      - 0.33%, 0.24%
      - 1.61%, 1.16%
-     - not run
+     - 1.64%, 1.19%
    * - power on the workload, TT (sign-off)
      - 47.7 mW
      - 48.6 mW
      - 233.9 mW
-     - not run
+     - 237.5 mW
    * - standard cells, cell area
      - 32,109, 4,295.8 um2
-     - 33,840, 4,495.7 um2
+     - 33,840, 4,495.9 um2
      - 28,491, 4,442.5 um2
      - 28,491, 4,442.5 um2
    * - SLVT share (``make slvt``)
      - 6.0%
-     - 6.4%
+     - 6.3%
      - 10.5%
      - 10.5%
    * - hold delay cells (SI, D, other)
      - 1,916 (1,004, 544, 368)
-     - 1,916, none added (counted on f9ffd63's ECO'd layout)
+     - 1,916: the ECO check counts no added cell
      - 2,197 (131, 954, 1,112)
      - 2,197
    * - banned cells
@@ -107,7 +116,7 @@ ps; the original design from f9ffd63, which 09bf894 repeats, and the ECO from 09
      - 0
    * - resized and added by the ECO
      -
-     - 175 of 32,117 (0.54%)
+     - 165 of 32,117 (0.51%)
      -
      - 2 of 28,501 (0.01%)
    * - scan shift
@@ -127,6 +136,14 @@ ps; the original design from f9ffd63, which 09bf894 repeats, and the ECO from 09
      -
      - pass, 6,513 cycles
      - RTL unchanged, not repeated
+   * - four-state run on the routed netlists (``make four-state-netlist``, working build at
+       1b645f1, not part of ``make signoff``)
+     -
+     -
+     - fails the same way as the ECO'd netlists
+     - fails, a listed miss: 6,511 errors in 6,513 cycles, from 19 unknown ``scan_out`` bits
+       (chain ends without reset) and one sample of ``vox_last`` unknown in the reset (see the
+       README)
 
 The top's port registers, at SS (``make DESIGN=palani_bp port-clocks``, f9ffd63): clock latency
 485.6 to 529.0 ps, skew 0.5 to 40.0 ps by group (load_in 11.5, load_out 4.5, voxel_in 40.0,

@@ -28,9 +28,9 @@ On the closed databases
 
 The ECO ran on the databases of the closure (partition straps of 0.312 um, the top's new
 mesh and restitched chains), as ``make signoff`` builds them from an empty build folder. The
-partition's figures come from the clean run at f9ffd63, whose partition ECO passed a whole
-sign-off run (and again at 09bf894); the top's from the working build, whose ECO'd top is not
-signed off (see *The ECO'd top* below).
+figures come from the clean run at 813dff7 (build folder empty, eight threads), in which all
+four configurations gave SIGNOFF PASS, unless a row names another run. The partition's ECO
+there includes the top-down keep-out that closed the ECO'd top (see *The ECO'd top* below).
 
 .. list-table:: Banned cells of the frozen partition, by master over all threshold voltages
    :header-rows: 1
@@ -112,11 +112,11 @@ No AOI333 or OAI333 cell was used, and the top holds no banned cell.
      - 0
      -
    * - resized and added, apart from replacements
-     - 175 of 32,117 (0.54%)
+     - 165 of 32,117 (0.51%)
      - 2 of 28,501 (0.01%)
      - 4%
    * - SLVT share
-     - 6.4% (6.0% frozen)
+     - 6.3% (6.0% frozen)
      - 10.5% (10.5% frozen)
      - 32%
    * - macros, partitions, ports and outline moved
@@ -133,29 +133,38 @@ No AOI333 or OAI333 cell was used, and the top holds no banned cell.
    * - flow, frozen, installed kit: SS / ss_cap / FF hold
      - +64.9 / +58.2 / +10.2
      - +18.1 / +16.1 / +12.0
-   * - ECO session after the replacements, before repair: setup / hold
-     - -120.2 / +11.3
-     - +9.0 / +12.2
+   * - ECO session after the replacements and the reroute, before repair: setup / hold
+     - -121.4 / +11.0
+     - +10.3 / +12.2
    * - flow, ECO'd, updated kit: SS / ss_cap / FF hold
-     - +21.4 / +14.5 / +11.3
-     - +17.0 / +17.2 / +12.2
+     - +20.9 / +11.3 / +10.8
+     - +16.7 / +17.0 / +12.2
    * - sign-off, frozen, installed kit: setup / hold
      - +73.1 / +9.8
      - +45.0 / +10.5
    * - sign-off, ECO'd, updated kit: setup / hold
-     - +31.1 / +10.1
-     - not signed off; +47.8 / +11.9 in the failing whole run (ece2730)
+     - +31.2 / +10.1
+     - +42.9 / +12.0
    * - flat timing, func: setup SS / hold FF
      -
-     - +9.2 / +10.2 frozen; +6.5 / +11.3 ECO'd (trial in the working build)
+     - +9.2 / +10.2 frozen; +6.2 / +10.8 ECO'd
+   * - flat timing, shift: setup SS / hold FF
+     -
+     - +751.7 / +10.2 frozen; +748.6 / +10.8 ECO'd
 
-The partition's repair resized 249 cells in its first round and kept 175; its detailed route
-closed after the stage's second legalization with padding. The top's repair resized two
+The partition's stage first routed 20,782 nets again around the top's keep-out; 9
+violations were left after the first route and closed after one legalization of the 22
+changed cells beside them with a site of padding. Its repair changed 246 cells in the first
+round, of which the ECO check counts 165 as resized apart from the replacements, and none in
+the second,
+which left 206 nets without wires; the stage routed them again. The top's stage routed again
+the 18 nets that touched the ECO'd abstract's new obstructions, and its repair resized two
 buffers (``rebuffer1659`` and ``rebuffer1677``) for setup at SS.
 
-Static drop after the ECO: 0.33% on VDD and 0.24% on VSS in the partition (unchanged), and
-not judged at the top, whose run stopped on the partition report's path (fixed in ece2730).
-Power on the workload: 48.6 mW for the partition (47.7 frozen); not judged at the top.
+Static drop after the ECO (sign-off): 0.33% on VDD and 0.24% on VSS in the partition
+(0.33% / 0.24% frozen), 1.64% / 1.19% at the top (1.61% / 1.16% frozen). Power on the
+workload at TT: 48.6 mW for the partition (47.7 frozen), 237.5 mW at the top (233.9
+frozen).
 
 Found on the way
 ~~~~~~~~~~~~~~~~
@@ -194,7 +203,7 @@ obstructs its own shapes on M1 to M5 one by one, and the top was routed, and its
 laid, through the gaps. The partition's ECO put wiring into some of those gaps (1,500 new
 obstruction shapes on M2 to M5), which the top's frozen wires and straps now touch.
 
-Attempts, none of which closed:
+Three attempts missed and the fourth closed it:
 
 1. ``scripts/partition_conflicts.py`` lists the top nets within spacing of obstructions that
    the ECO'd abstract holds and the frozen one did not: 97 nets, among them all 9 of the
@@ -209,10 +218,33 @@ Attempts, none of which closed:
 3. A partition ECO routed on M2 to M4 alone (tried in the working build, not committed)
    needed 313 resized cells (0.97%) and moved the conflicts to M4: 376 top nets.
 
-What limits it: the partition's abstract leaves M1 to M5 open over the partition, and the top
-uses them. The next step is a keep-out of the top's wires and straps over each copy as routing
-obstructions in the partition's ECO, or an abstract that blocks the partition's layers whole,
-which changes the frozen top and its closure.
+What limited it: the partition's abstract leaves M1 to M5 open over the partition, and the top
+uses them.
+
+4. The fix: a top-down keep-out in the partition's ECO (commit 7310963).
+   ``flow/eco/keepout.tcl`` reads the frozen top's database and writes every shape of the top
+   on M1 to M5 and the cuts between them (signal wires, vias, and the supply straps and their
+   vias) that lies over any of the four copies or within 1 um of its outline, in the
+   partition's own coordinates (the south copies are mirrored), in one list without repeats:
+   107,955 rectangles (before repeats were dropped: M5 42,587, V1 45,774, all in the outline
+   margin, M3 17,589, M4 17,143, M2 11,459, the rest on V2 to V4 and M1). A top wire that ends on a
+   partition pin is cut back within 0.1 um of the pin, on the pin's layer and the two layers
+   on each side, since the partition's own wire reaches the pin from inside. The partition's
+   ECO makes them routing obstructions before it routes anything and takes them out before
+   the database is written, so that neither its layout nor its abstract holds them.
+
+   Result in the working build: the partition's ECO routed 20,782 nets again and closed
+   (9 violations after the first route, mended by one legalization with padding); its repair
+   then resized 165 cells (0.51%) and reached setup +14.9 ps and hold +11.0 ps in the flow.
+   Before the top's ECO, 18 top nets passed within spacing of the ECO'd abstract's new
+   obstructions by the project's approximate count (97 before the keep-out); the top's ECO
+   routed them again and the count after it is 0. Whole sign-off runs (working build, code
+   of 1b5b38e): ``view_engine_eco`` SIGNOFF PASS (setup +31.2 ps, hold +10.1 ps); ``palani_bp_eco``
+   found nothing under its three pending rows (lvs shorts, drc M5.AUX.3, routing rules), and
+   every other check passed (setup +42.9 ps, hold +12.0 ps, drop 1.64% VDD and 1.19% VSS,
+   237.5 mW). The rows were taken out (commit 813dff7).
+
+   Clean run at 813dff7 (``make signoff``, build folder empty): SIGNOFF PASS for ``palani_bp_eco``, with 29 checks passed (setup +42.9 ps, hold +12.0 ps, drop 1.64% VDD and 1.19% VSS, 237.5 mW), and the ECO check with no touching net (``runs/signoff/palani_bp_eco.txt``).
 
 First trial, on the first closure's databases
 ---------------------------------------------

@@ -19,24 +19,24 @@ versions).
 
 ## Status
 
-Both levels are signed off on the original kit: a clean `make signoff`
-(build folder empty, eight threads) at commit f9ffd63 gave SIGNOFF PASS for
-`view_engine` and for `palani_bp`, with every check of the project's own
-passing; the clean run at 09bf894 repeated both. The late kit update is taken
-by ECO on those frozen databases. The partition's ECO signs off on the updated
-kit (SIGNOFF PASS for `view_engine_eco` at f9ffd63 and 09bf894). **The ECO'd
-top is not signed off**: the top's ECO stage stops with 4 routing violations
-between the top's M5 straps over the partitions and the partition's new M5
-wiring, and `make signoff` stops there. The items stand in `signoff/pending`;
-see *Open items* below and the run record *Kit update ECO*.
+Both levels are signed off on the original kit, and both are signed off after
+the late kit update, which is taken by ECO on the frozen databases: a clean
+`make signoff` (build folder empty, eight threads) at commit 813dff7 gave
+SIGNOFF PASS for `view_engine`, `palani_bp`, `view_engine_eco` and
+`palani_bp_eco`, and every check of the project's own that it runs passed,
+in 2 h 3 min 41 s. The four-state run on the routed netlists, which it does
+not run, fails (see the open items).
+Release runs (`signoff run --release`) of the four configurations: @RELEASE@
+(`runs/signoff/release.txt`). Release 1.0 is tagged `v1.0`.
 
-Release runs (`signoff run --release`, in the clean run's build, records compared
-with `runs/signoff.csv`): SIGNOFF PASS for `view_engine`, `palani_bp` and
-`view_engine_eco` (`runs/signoff/release.txt`). The ECO'd top was not run, and
-no release tag is set while it is open.
+The ECO'd top was the last item: the top routes and lays straps over the
+partitions through the gaps of the frozen partition abstract, and the
+partition's ECO had wired some of those gaps. The partition's ECO now takes the
+frozen top's shapes over its copies as routing obstructions (a top-down
+keep-out, commit 7310963); see the run record *Kit update ECO*.
 
 The machine's `signoff` command is the project's sign-off; only its SIGNOFF
-PASS counts as signed off. `signoff/pending` holds the ECO'd top's items alone.
+PASS counts as signed off. `signoff/pending` is empty, and no item is waived.
 
 RTL freeze: the RTL is frozen at commit 9867681. From there on, an RTL change
 needs a reason from a report, a review or a failing test, written in its
@@ -44,18 +44,6 @@ commit. None was needed for the closure or the kit update, so `eco/` holds no
 patch.
 
 Open items and known weaknesses:
-
-- The ECO'd top (`palani_bp_eco`). The top was routed over the partitions on
-  M2 to M5 through the gaps that the frozen partition abstract leaves, and its
-  M5 straps run there too. The partition's ECO wired some of those gaps, and
-  the ECO'd top's last whole run (working build, ece2730) read 4 LVS shorts, 23 DRC
-  markers and 11 routing items. Three attempts missed: routing the 97 touching
-  nets again against the frozen abstract (53 stayed); with the ECO'd abstract
-  swapped in, the router closed all but 4 violations against the top's own
-  straps, which the ECO may not move; and a partition ECO held to M2 to M4
-  moved the conflicts to M4 (376 nets). The fix is a keep-out of the top's
-  wires and straps in the partition's ECO, or an abstract that blocks the
-  partition's layers whole, which changes the frozen top.
 
 - Hold delay cells at the top: 2,197 (SI 131, D 954, other 1,112), against
   the aim of 1,500. Restitching the chains by clock branch after the tree
@@ -69,9 +57,20 @@ Open items and known weaknesses:
 - The top leaves out every cell that the kit update bans from its first
   synthesis, at a measured 6.3 um2 (0.2%) of cell area (specification,
   section on closure).
-- The four-state run is a run of the RTL from power-up. The ECO changes no
-  RTL, so it was not repeated on the ECO'd netlists; scan shift and flat
-  timing were.
+- The four-state run on the routed netlists fails (listed miss, not part of
+  `make signoff`). `make DESIGN=palani_bp four-state-netlist
+  FOUR_STATE_NETLISTS="build/eco/palani_bp/8_final.v build/eco/view_engine/8_final.v"`
+  runs the power-up test of the bench on the ECO'd netlists of both levels
+  with the kit's cell models (working build at 1b645f1), and so does the
+  same run on the frozen ones:
+  6,511 errors in 6,513 cycles. 19 of the 21 `scan_out` bits stay unknown,
+  since each chain ends on a register without reset, where the RTL ties
+  `scan_out` low; and `vox_last` is unknown at the third core edge of the
+  reset, one edge after the bench's window, since the reset reaches the
+  output register through the two-stage synchronizer and the RTL run takes
+  the register's `vox_ready` branch on an unknown reset. With `scan_out` left
+  out of the check in a scratch copy of the bench, that one sample is the only
+  error. The bench was not changed. The RTL run passes (`make four-state`).
 - The partition's own whole sign-off run did not report the M4 spacing
   error that the top's run found inside the partition's mirrored copies
   (design review C8). The fix removed the cause in all four copies; no
@@ -80,24 +79,24 @@ Open items and known weaknesses:
 
 ## Targets and results
 
-Figures of the original design come from the clean run at f9ffd63, those of
-the ECO'd design from the same run's ECO stage, unless the source says
-otherwise. Sign-off figures are from whole `signoff run` executions. Slack is
+Figures of both the original and the ECO'd design come from the clean run at
+813dff7 (the original design's figures repeat those of the clean runs at f9ffd63 and
+09bf894), unless the source says otherwise. Sign-off figures are from whole `signoff run` executions. Slack is
 the worst over every mode and corner that sign-off times; the flow's own
 reports add a raised-capacitance SS corner (ss_cap).
 
 | target | limit or goal | view_engine | view_engine, ECO | palani_bp | palani_bp, ECO | source |
 |---|---|---|---|---|---|---|
-| clock `clk_core` 0.9375 ns (1.0667 GHz): sign-off setup / hold | no negative slack | +73.1 / +9.8 ps | +31.1 / +10.1 ps | +45.0 / +10.5 ps | not signed off (+47.8 / +11.9 ps in the failing run at ece2730) | whole sign-off runs |
-| flow report at SS / ss_cap / FF hold | no negative slack | +64.9 / +58.2 / +10.2 ps | +21.4 / +14.5 / +11.3 ps | +18.1 / +16.1 / +12.0 ps | +17.0 / +17.2 / +12.2 ps (layout with the shorts) | `make report STAGE=8_final` |
-| flat timing across both levels, func: setup SS / hold FF | no negative slack | | | +9.2 / +10.2 ps (shift: +751.7 / +10.2 ps) | +6.5 / +11.3 ps (layout with the shorts, working build) | `make DESIGN=palani_bp flat-timing` |
-| static drop, VDD / VSS | 2.5% a rail: 0.5% partition, 2.0% top | 0.33% / 0.24% | 0.33% / 0.24% | 1.61% / 1.16% | not run (its run stopped on the partition report path) | sign-off ir |
-| SLVT share of standard cells | at most 32% at each level (design margin 25%) | 6.0% | 6.4% | 10.5% | 10.5% | `make slvt` |
+| clock `clk_core` 0.9375 ns (1.0667 GHz): sign-off setup / hold | no negative slack | +73.1 / +9.8 ps | +31.2 / +10.1 ps | +45.0 / +10.5 ps | +42.9 / +12.0 ps | whole sign-off runs |
+| flow report at SS / ss_cap / FF hold | no negative slack | +64.9 / +58.2 / +10.2 ps | +20.9 / +11.3 / +10.8 ps | +18.1 / +16.1 / +12.0 ps | +16.7 / +17.0 / +12.2 ps | `make report STAGE=8_final` |
+| flat timing across both levels, func: setup SS / hold FF | no negative slack | | | +9.2 / +10.2 ps (shift: +751.7 / +10.2 ps) | +6.2 / +10.8 ps (shift: +748.6 / +10.8 ps) | `make DESIGN=palani_bp flat-timing` |
+| static drop, VDD / VSS | 2.5% a rail: 0.5% partition, 2.0% top | 0.33% / 0.24% | 0.33% / 0.24% | 1.61% / 1.16% | 1.64% / 1.19% | sign-off ir |
+| SLVT share of standard cells | at most 32% at each level (design margin 25%) | 6.0% | 6.3% | 10.5% | 10.5% | `make slvt` |
 | banned cells of the kit update | 0 after the ECO | 9,677 | 0 | 0 | 0 | `make report`, ECO check |
-| instances resized or added by the ECO, apart from replacements | at most 4% | | 175 of 32,117 (0.54%) | | 2 of 28,501 (0.01%), before the reroute | ECO check (`make eco`) |
+| instances resized or added by the ECO, apart from replacements | at most 4% | | 165 of 32,117 (0.51%) | | 2 of 28,501 (0.01%) | ECO check (`make eco`) |
 | cells at synthesis | planned 26,000 / 14,000 (first estimate; 20,400 at the first synthesis) | 26,473 | same netlist | 20,342 | same netlist | sign-off figures |
 | cells over all levels at synthesis | about 118,000 | | | 126,234 (20,342 + 4 x 26,473) | | sign-off figures |
-| standard cells placed and routed | | 32,109 | 33,229 with 1,731 added beside replacements | 28,491 | 28,491 | flow reports |
+| standard cells placed and routed | | 32,109 | 33,840, with 1,731 added beside replacements | 28,491 | 28,491 | flow reports |
 | hold delay cells | aim under 1,500 at the top | 1,916 | | 2,197 (pending aim) | | `scripts/hold_cells.tcl` |
 | voxel-view updates a cycle | at least 1.267 | | | 2.0 | | bench workload run, sign-off figures |
 | pass efficiency | at least 0.95 | | | 1.0 | | sign-off figures |
@@ -105,9 +104,9 @@ reports add a raised-capacitance SS corner (ss_cap).
 | die | outline frozen at RTL freeze | 97.254 x 135.270 um (13,156 um2, goal at most 13,156) | same | 379.674 x 292.140 um (110,919 um2, goal at most 110,919) | same | sign-off goals |
 | core utilization | 52% at the start | 53.8% placed, 56.7% final (cells, taps, SRAMs) | | 57.3% with the macros | | floorplan checks, flow reports |
 | channels between partitions | at most 12 um | | | 11.88 to 11.97 um | same | `make DESIGN=palani_bp check` |
-| power on the workload (TT) | | 47.7 mW | 48.6 mW | 233.9 mW | not run | sign-off power |
+| power on the workload (TT) | | 47.7 mW | 48.6 mW | 233.9 mW | 237.5 mW | sign-off power |
 | port registers: clock latency / skew at SS | | | | 486 to 529 ps / at most 40.0 ps (voxel_in) | | `make DESIGN=palani_bp port-clocks` |
-| scan chains, shift simulation | 4 / 21 | 4 chains of 1,142 to 1,143 | pass | 21 chains (5 of the top, 16 in partitions) | pass (layout with the shorts) | `make scan-shift` |
+| scan chains, shift simulation | 4 / 21 | 4 chains of 1,142 to 1,143 | pass | 21 chains (5 of the top, 16 in partitions) | pass | `make scan-shift` |
 
 ## Building
 
@@ -125,6 +124,7 @@ target, and a stage runs again only when the content of its inputs changes.
 | `make DESIGN=palani_bp report STAGE=8_final` | slack, area, SLVT share, banned cells and drop estimate of a stage |
 | `make DESIGN=palani_bp flat-timing` | timing across the hierarchy with the partitions' own netlists and parasitics |
 | `make DESIGN=palani_bp four-state` | four-state run from power-up, in which no control output may stay unknown after reset |
+| `make DESIGN=palani_bp four-state-netlist` | the same run on the routed netlists of both levels (a listed miss, see above) |
 | `make DESIGN=view_engine scan-shift` | a shift through every scan chain of the final netlist |
 | `scripts/run_bench.sh` | the eleven testbench runs on the RTL |
 | `make signoff` | both levels from RTL to GDS with every own check and a recorded whole sign-off run each, then the kit update by ECO at both levels with the same, then `make handoff` |
