@@ -176,8 +176,8 @@ build. ``scripts/handoff.py`` writes them and stops on a missing or empty view.
      - the top after the kit update's ECO, on the ECO'd partition
      - ASAP7 with the kit update
 
-The chip is to take the ``updated`` sets; all four sets are signed off (clean run at 813dff7). Each set
-holds:
+The chip is to take the ``updated`` sets; all four sets are signed off (clean run at
+813dff7). Each set holds:
 
 .. list-table::
    :header-rows: 1
@@ -281,6 +281,11 @@ The kit's scan flop has only an inverted output (QN), and each flop takes its
 scan input from the QN of the flop before it, so a chain inverts once at every
 flop. The pattern generator must be given the length and inversion of each
 chain, which follow from the stitched netlist.
+
+In functional mode each ``scan_out`` bit carries the last flop of its chain. Of the 21, 19 end
+on a register without reset, so those bits are unknown after power-up until the register is
+first written (four-state run on the routed netlists, see the README): the chip must not use
+``scan_out`` outside test.
 
 The clock gates pass the clock while ``scan_en`` is high. The SRAMs are not
 in any chain and their chip enables are held low during shift. The block has

@@ -71,6 +71,12 @@ Open items and known weaknesses:
   the register's `vox_ready` branch on an unknown reset. With `scan_out` left
   out of the check in a scratch copy of the bench, that one sample is the only
   error. The bench was not changed. The RTL run passes (`make four-state`).
+- The partition's floorplan check, run by hand on the ECO'd layout
+  (`make DESIGN=view_engine check CHECK_DEF=build/eco/view_engine/8_final.def`,
+  working build at 2e4afcc), fails on utilization alone: 58.3% against the
+  start's 52% within 6, since the replacements of banned cells are wider. The
+  check holds the floorplan's start target and is not part of `make signoff`
+  for the ECO'd level; the specification plans near 70% at most after the ECO.
 - The partition's own whole sign-off run did not report the M4 spacing
   error that the top's run found inside the partition's mirrored copies
   (design review C8). The fix removed the cause in all four copies; no
