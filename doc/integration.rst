@@ -282,9 +282,9 @@ scan input from the QN of the flop before it, so a chain inverts once at every
 flop. The pattern generator must be given the length and inversion of each
 chain, which follow from the stitched netlist.
 
-In functional mode each ``scan_out`` bit carries the last flop of its chain. Of the 21, 19 end
-on a register without reset, so those bits are unknown after power-up until the register is
-first written (four-state run on the routed netlists, see the README): the chip must not use
+In functional mode each ``scan_out`` bit carries the last flop of its chain. In the four-state
+power-up run on the routed netlists (see the README), 19 of the 21 bits stayed unknown through
+all 6,513 cycles, since their last flops hold data and have no reset: the chip must not use
 ``scan_out`` outside test.
 
 The clock gates pass the clock while ``scan_en`` is high. The SRAMs are not
