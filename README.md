@@ -26,7 +26,9 @@ SIGNOFF PASS for `view_engine`, `palani_bp`, `view_engine_eco` and
 `palani_bp_eco`, and every check of the project's own that it runs passed,
 in 2 h 3 min 41 s. The four-state run on the routed netlists, which it does
 not run, fails (see the open items).
-Release runs (`signoff run --release`) of the four configurations: @RELEASE@
+Release runs (`signoff run --release`) of the four configurations, in a clone
+beside the specification's lock on the clean run's build at 1ba1c77: SIGNOFF
+PASS for all four, with the lock and the record compared
 (`runs/signoff/release.txt`). Release 1.0 is tagged `v1.0`.
 
 The ECO'd top was the last item: the top routes and lays straps over the
