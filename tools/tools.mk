@@ -39,13 +39,16 @@ $(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/views.stamp
 	@mkdir -p $(LOGS) $(VIEWS)
 	$(call run_logged,env VIEW_CORNER=$* $(LAYPNR) -threads $(THREADS) -no_splash -exit $(FLOW_SCRIPTS)/views.tcl,$(LOGS)/views.$*.log)
 
+# equivalence of a netlist with the RTL: folder, netlist, synthesis stages and RTL files
+equivalence_run = env GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) THREADS=$(THREADS) \
+  tools/equivalence.sh $(1) $(DESIGN) $(2) $(3) '$(4)' '$(LIBS_SS) $(MACRO_LIBS)' '$(CLOCK_PORTS)' \
+  '$(SCAN_HELD)' '$(SCAN_OUTPUTS)' '$(RESET_PORTS)'
+
 # equivalence of the placed netlist with the RTL
 $(BUILD)/equivalence/pass: $(BUILD)/equivalence.stamp
 	@mkdir -p $(LOGS)
-	$(call run_logged,env GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) THREADS=$(THREADS) \
-	  tools/equivalence.sh $(BUILD)/equivalence $(DESIGN) $(BUILD)/$(EQUIVALENCE_STAGE).v \
-	  $(BUILD)/1_synth_stages '$(RTL_FILES)' '$(LIBS_SS) $(MACRO_LIBS)' '$(CLOCK_PORTS)' \
-	  '$(SCAN_HELD)' '$(SCAN_OUTPUTS)' '$(RESET_PORTS)',$(LOGS)/equivalence.log)
+	$(call run_logged,$(call equivalence_run,$(BUILD)/equivalence,$(BUILD)/$(EQUIVALENCE_STAGE).v,\
+	  $(BUILD)/1_synth_stages,$(RTL_FILES)),$(LOGS)/equivalence.log)
 
 # four-state simulation of the top's RTL from power-up
 .PHONY: four-state
