@@ -228,6 +228,11 @@ $(KIT_DIR)/KIT_UPDATE: build/kit/update.stamp
 # kit update ECO of each level
 include flow/eco.mk
 
+# functional ECO at the top's outputs, on the kit update's top
+include flow/eco_rtl.mk
+include flow/eco_outputs.mk
+include flow/eco_floorplan.mk
+
 # hand-off views of both levels on both kits, each set in build/handoff/KIT/DESIGN with a
 # manifest: GDS, DEF, LEF, netlist, Liberty at SS, TT and FF, SPEF and the SDC of each mode
 .PHONY: handoff

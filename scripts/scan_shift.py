@@ -350,6 +350,15 @@ class Design:
             elif is_inverter(base):
                 steps.append(("inverter", name, None))
                 net = connections.get("A", "constant")
+            elif base.startswith("AND2") and pin == "Y":
+                # an output gate that scan_en opens in shift
+                inputs = [connections.get("A", "constant"), connections.get("B", "constant")]
+                enabled = [index for index, source in enumerate(inputs)
+                           if self.trace_to_port(source, False) == ("scan_en", 0)]
+                if len(enabled) != 1:
+                    raise NetlistError(f"passes through {cell} {name}, which scan_en alone does not open")
+                steps.append(("gate", name, None))
+                net = inputs[1 - enabled[0]]
             else:
                 raise NetlistError(f"passes through {cell} {name} pin {pin}")
         steps.reverse()
