@@ -186,6 +186,8 @@ signoff:
 	$(MAKE) DESIGN=palani_bp check slvt scan-shift four-state flat-timing port-clocks CHECK_DEF=build/palani_bp/8_final.def
 	signoff run signoff/palani_bp.toml $(SIGNOFF_FLAGS)
 	$(MAKE) eco-signoff
+	$(MAKE) eco-outputs-signoff
+	$(MAKE) handoff
 
 # the kit update by ECO on the frozen databases just built, each level with the own checks and
 # a whole sign-off run on the updated kit. make eco ends with the ECO's target check
@@ -202,7 +204,6 @@ eco-signoff:
 	  SCAN_NETLIST=build/eco/palani_bp/8_final.v SCAN_PARTITIONS=build/eco SCAN_BUILD=build/eco/scan/palani_bp
 	$(MAKE) DESIGN=palani_bp $(ECO_FLAT) flat-timing
 	signoff run signoff/palani_bp_eco.toml $(SIGNOFF_FLAGS)
-	$(MAKE) handoff
 
 clean:
 	rm -rf $(BUILD)
@@ -234,13 +235,16 @@ include flow/eco_outputs.mk
 include flow/eco_floorplan.mk
 
 # hand-off views of both levels on both kits, each set in build/handoff/KIT/DESIGN with a
-# manifest: GDS, DEF, LEF, netlist, Liberty at SS, TT and FF, SPEF and the SDC of each mode
+# manifest: GDS, DEF, LEF, netlist, Liberty at SS, TT and FF, SPEF and the SDC of each mode.
+# The top after the functional ECO is in build/handoff/outputs, and takes the partition of
+# build/handoff/updated
 .PHONY: handoff
 HANDOFF := build/handoff
 handoff:
 	$(MAKE) DESIGN=view_engine gds views report STAGE=8_final
 	$(MAKE) DESIGN=palani_bp gds views report STAGE=8_final
 	$(MAKE) DESIGN=palani_bp eco
+	$(MAKE) eco-outputs
 	python3 scripts/handoff.py --design view_engine --build build/view_engine --kit $(KIT_SOURCE) \
 	  --out $(HANDOFF)/installed/view_engine
 	python3 scripts/handoff.py --design palani_bp --build build/palani_bp --kit $(KIT_SOURCE) \
@@ -249,3 +253,5 @@ handoff:
 	  --out $(HANDOFF)/updated/view_engine
 	python3 scripts/handoff.py --design palani_bp --build build/eco/palani_bp --kit $(KIT_DIR) \
 	  --out $(HANDOFF)/updated/palani_bp
+	python3 scripts/handoff.py --design palani_bp --build $(OUTPUTS_ECO_BUILD) --kit $(KIT_DIR) \
+	  --out $(HANDOFF)/outputs/palani_bp

@@ -28,6 +28,19 @@ eco-outputs-four-state:
 eco-outputs-flat-timing:
 	$(MAKE) DESIGN=palani_bp $(OUTPUTS_ECO_FLAGS) $(OUTPUTS_ECO_PARTITION) flat-timing
 
+# the functional ECO with the own checks and a whole sign-off run of the changed top
+.PHONY: eco-outputs-signoff
+eco-outputs-signoff:
+	$(MAKE) eco-outputs
+	$(MAKE) eco-outputs-check
+	$(MAKE) DESIGN=palani_bp slvt SLVT_DEF=$(OUTPUTS_ECO_BUILD)/8_final.def
+	$(MAKE) eco-outputs-equivalence
+	$(MAKE) eco-outputs-scan-shift
+	$(MAKE) eco-outputs-four-state
+	$(MAKE) eco-outputs-flat-timing
+	$(MAKE) eco-outputs-picture
+	signoff run signoff/palani_bp_outputs_eco.toml $(SIGNOFF_FLAGS)
+
 # a script of one's own on the ECO's settings, for studies
 eco-outputs-script:
 	$(LAYOUT_TOOL) $(SCRIPT)
@@ -85,3 +98,19 @@ eco-outputs-check:
 	@$(OUTPUTS_ECO_CHECK) > $(OUTPUTS_ECO_BUILD)/reports/outputs.check.txt \
 	  || { cat $(OUTPUTS_ECO_BUILD)/reports/outputs.check.txt; exit 1; }
 	@cat $(OUTPUTS_ECO_BUILD)/reports/outputs.check.txt
+
+# picture of the changed top, routed
+OUTPUTS_ECO_PICTURE := doc/images/palani_bp_outputs_eco_routed.png
+.PHONY: eco-outputs-picture
+eco-outputs-picture:
+	$(MAKE) DESIGN=palani_bp $(OUTPUTS_ECO_FLAGS) $(OUTPUTS_ECO_PICTURE)
+ifeq ($(OUTPUTS_ECO),1)
+INPUTS_outputs_picture = $(BUILD)/8_final.def $(FLOW_SCRIPTS)/picture.tcl
+$(BUILD)/outputs_picture.stamp: $(BUILD)/8_final.def
+$(OUTPUTS_ECO_PICTURE): $(BUILD)/outputs_picture.stamp
+	@mkdir -p $(@D) $(LOGS)
+	@echo picture
+	@QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/8_final.def IMAGE=$@ \
+	  $(OPENROAD) -no_splash -exit $(FLOW_SCRIPTS)/picture.tcl > $(LOGS)/picture.log 2>&1 \
+	  || { tail -n 20 $(LOGS)/picture.log; exit 1; }
+endif
