@@ -9,6 +9,10 @@ ORIENTATIONS = {"N": "R0", "W": "R90", "S": "R180", "E": "R270",
                 "FN": "MY", "FW": "MYR90", "FS": "MX", "FE": "MXR90"}
 
 
+class InputError(Exception):
+    pass
+
+
 def statements(text):
     return [part.strip() for part in text.split(";") if part.strip()]
 
@@ -59,16 +63,22 @@ def read_lefs(paths):
 def read_def(path):
     with open(path) as file:
         text = file.read()
-    design = {"units": int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))}
-    die = [int(value) for value in re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
-    design["die"] = die
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    die = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    if not units or not die:
+        raise InputError(f"{path}: no UNITS or DIEAREA")
+    design = {"units": int(units.group(1)), "die": [int(value) for value in die.groups()]}
     rows = [(site, int(x), int(y), int(count), int(step)) for site, x, y, count, step in
             re.findall(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+\d+\s+STEP\s+(\d+)", text, re.M)]
+    if not rows:
+        raise InputError(f"{path}: no ROW")
     design["rows"] = rows
 
     def section(name):
         found = re.search(r"^%s\s+\d+\s*;(.*?)^END\s+%s" % (name, name), text, re.M | re.S)
-        return statements(found.group(1)) if found else []
+        if not found:
+            raise InputError(f"{path}: no {name} section")
+        return statements(found.group(1))
 
     design["components"] = {}
     for entry in section("COMPONENTS"):
@@ -85,11 +95,13 @@ def read_def(path):
         direction = re.search(r"\+\s+DIRECTION\s+(\w+)", entry)
         layers = re.findall(r"\+\s+LAYER\s+(\S+)", entry)
         place = re.search(r"\+\s+(?:PLACED|FIXED|FIRM)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        shape = re.search(r"\+\s+(?:PORT|LAYER)\b.*", entry, re.S)
         design["pins"][name] = {
             "use": use.group(1) if use else "SIGNAL",
             "direction": direction.group(1) if direction else "INPUT",
             "layers": layers,
-            "place": (int(place.group(1)), int(place.group(2))) if place else None}
+            "place": (int(place.group(1)), int(place.group(2))) if place else None,
+            "shape": " ".join(shape.group(0).split()) if shape else ""}
 
     design["nets"] = {}
     for entry in section("NETS"):
@@ -97,7 +109,7 @@ def read_def(path):
         design["nets"][name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry)
 
     design["special_layers"] = {}
-    for entry in section("SPECIALNETS"):
+    for entry in section("SPECIALNETS") if re.search(r"^SPECIALNETS\s", text, re.M) else []:
         for layer, shape in re.findall(r"(?:ROUTED|NEW)\s+(\S+)\s+\d+\s+\+\s+SHAPE\s+(\w+)", entry):
             design["special_layers"].setdefault(shape, set()).add(layer)
     return design
@@ -129,19 +141,16 @@ def check_settings(check, settings, args, layers):
                  f"setting PIN_LAYER {pin_layer} lies above {args.top_layer}")
 
 
-def check_outline(check, design, macros, sites, args):
-    units = design["units"]
+def core_box(design, sites):
     rows = design["rows"]
-    core = (min(row[1] for row in rows), min(row[2] for row in rows),
+    units = design["units"]
+    return (min(row[1] for row in rows), min(row[2] for row in rows),
             max(row[1] + row[3] * row[4] for row in rows),
             max(row[2] + round(sites[row[0]][1] * units) for row in rows))
-    width = (core[2] - core[0]) / units
-    height = (core[3] - core[1]) / units
-    check.expect(height > width, f"the core is {width:.2f} x {height:.2f} um, not upright")
-    ratio = height / width
-    check.expect(abs(ratio - args.aspect_ratio) <= args.aspect_tolerance,
-                 f"core aspect ratio {ratio:.3f}, the target is {args.aspect_ratio} within {args.aspect_tolerance}")
 
+
+def utilization_of(check, design, macros, core):
+    units = design["units"]
     cell_area = 0.0
     for name, component in design["components"].items():
         master = macros.get(component["master"])
@@ -152,10 +161,24 @@ def check_outline(check, design, macros, sites, args):
         if "SPACER" in master["class"]:
             continue
         cell_area += master["width"] * master["height"]
-    utilization = 100 * cell_area / (width * height)
+    return 100 * cell_area / ((core[2] - core[0]) / units * (core[3] - core[1]) / units)
+
+
+def check_outline(check, design, macros, sites, args):
+    units = design["units"]
+    core = core_box(design, sites)
+    width = (core[2] - core[0]) / units
+    height = (core[3] - core[1]) / units
+    check.expect(height > width, f"the core is {width:.2f} x {height:.2f} um, not upright")
+    ratio = height / width
+    check.expect(abs(ratio - args.aspect_ratio) <= args.aspect_tolerance,
+                 f"core aspect ratio {ratio:.3f}, the target is {args.aspect_ratio} within {args.aspect_tolerance}")
+    return core, utilization_of(check, design, macros, core)
+
+
+def check_start_utilization(check, utilization, args, label="utilization"):
     check.expect(abs(utilization - args.utilization) <= args.utilization_tolerance,
-                 f"utilization {utilization:.1f}%, the target is {args.utilization}% within {args.utilization_tolerance}")
-    return core, utilization
+                 f"{label} {utilization:.1f}%, the target is {args.utilization:g}% within {args.utilization_tolerance:g}")
 
 
 def check_macros(check, design, macros, core, args):
@@ -316,6 +339,59 @@ def check_chains(check, design, macros, settings, args):
     return len(flops), len(seen)
 
 
+def compare_with_frozen(check, design, frozen, macros, frozen_macros, sites, args):
+    units = design["units"]
+
+    def microns(box):
+        return f"{(box[2] - box[0]) / units:.3f} x {(box[3] - box[1]) / units:.3f} um at ({box[0] / units:g}, {box[1] / units:g})"
+
+    # outline
+    die, frozen_die = tuple(design["die"]), tuple(frozen["die"])
+    core, frozen_core = core_box(design, sites), core_box(frozen, sites)
+    print(f"outline: die {microns(die)}, core {microns(core)}; the frozen layout's must be the same")
+    check.expect(units == frozen["units"], f"outline: {units} DEF units a micron, the frozen layout has {frozen['units']}")
+    check.expect(die == frozen_die, f"outline: die {microns(die)}, the frozen layout's is {microns(frozen_die)}")
+    check.expect(core == frozen_core, f"outline: core {microns(core)}, the frozen layout's is {microns(frozen_core)}")
+
+    # pins
+    pins, frozen_pins = design["pins"], frozen["pins"]
+    moved = sorted(name for name in set(pins) & set(frozen_pins)
+                   if (pins[name]["shape"], pins[name]["direction"], pins[name]["use"])
+                   != (frozen_pins[name]["shape"], frozen_pins[name]["direction"], frozen_pins[name]["use"]))
+    added = sorted(set(pins) - set(frozen_pins))
+    gone = sorted(set(frozen_pins) - set(pins))
+    kept = len(frozen_pins) - len(moved) - len(gone)
+    print(f"pins: {kept} of {len(frozen_pins)} as in the frozen layout (place, layer, shape, direction), "
+          f"{len(added)} new; none may change")
+    for name in moved[:args.list]:
+        check.expect(False, f"pins: {unescape(name)} is at {pins[name]['place']} on {' '.join(pins[name]['layers'])}, "
+                            f"the frozen layout has it at {frozen_pins[name]['place']} on {' '.join(frozen_pins[name]['layers'])}")
+    check.expect(len(moved) <= args.list, f"pins: {len(moved) - args.list} more moved")
+    check.expect(not added, f"pins: {len(added)} new, such as {' '.join(unescape(name) for name in added[:args.list])}")
+    check.expect(not gone, f"pins: {len(gone)} gone, such as {' '.join(unescape(name) for name in gone[:args.list])}")
+
+    # macros
+    def blocks(layout, views):
+        return {name: (component["master"], component["place"]) for name, component in layout["components"].items()
+                if "BLOCK" in views.get(component["master"], {"class": []})["class"]}
+
+    placed, frozen_placed = blocks(design, macros), blocks(frozen, frozen_macros)
+    changed = sorted(name for name in set(placed) & set(frozen_placed) if placed[name] != frozen_placed[name])
+    print(f"macros: {len(frozen_placed) - len(changed) - len(set(frozen_placed) - set(placed))} of {len(frozen_placed)} "
+          f"at the frozen layout's place and orientation, {len(set(placed) - set(frozen_placed))} new; none may change")
+
+    def where(entry):
+        master, place = entry
+        return f"{master} at {place[:2]} {ORIENTATIONS.get(place[2], place[2])}" if place else f"{master} unplaced"
+
+    for name in changed:
+        check.expect(False, f"macros: {unescape(name)} is {where(placed[name])}, the frozen layout has {where(frozen_placed[name])}")
+    for name in sorted(set(placed) - set(frozen_placed)):
+        check.expect(False, f"macros: {unescape(name)} {placed[name][0]} is new")
+    for name in sorted(set(frozen_placed) - set(placed)):
+        check.expect(False, f"macros: {unescape(name)} {frozen_placed[name][0]} is gone")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -330,27 +406,61 @@ def main():
     parser.add_argument("--scan-flop", default="SDFH*")
     parser.add_argument("--top-layer", default="M5")
     parser.add_argument("--supply-layer", default="M5")
+    parser.add_argument("--eco", action="store_true",
+                        help="the layout is an ECO of --frozen: the start's utilization is judged on the frozen layout")
+    parser.add_argument("--frozen", help="DEF of the frozen layout that the ECO started from")
+    parser.add_argument("--frozen-lef", nargs="+", help="LEF files of the frozen layout, if not those of --lef")
+    parser.add_argument("--eco-utilization", type=float, default=70.0, help="planned utilization after the ECO, at most")
+    parser.add_argument("--list", type=int, default=5, help="names shown for each finding")
     args = parser.parse_args()
+    if args.eco != bool(args.frozen):
+        parser.error("--eco and --frozen go together")
 
-    settings = read_settings(args.settings)
-    layers, macros, sites = read_lefs(args.lef)
-    design = read_def(args.def_file)
+    try:
+        settings = read_settings(args.settings)
+        layers, macros, sites = read_lefs(args.lef)
+        design = read_def(args.def_file)
+        if args.eco:
+            frozen_macros = read_lefs(args.frozen_lef)[1] if args.frozen_lef else macros
+            frozen = read_def(args.frozen)
+    except (OSError, InputError, ValueError, KeyError, AttributeError, IndexError) as error:
+        print(f"floorplan check cannot run: {error}")
+        sys.exit(2)
     check = Check()
 
     check_settings(check, settings, args, layers)
     core, utilization = check_outline(check, design, macros, sites, args)
+    if not args.eco:
+        check_start_utilization(check, utilization, args)
     placed_macros = check_macros(check, design, macros, core, args)
     check_pins(check, design, settings, layers, args)
     flops, chained = check_chains(check, design, macros, settings, args)
 
     units = design["units"]
-    print(f"core {(core[2] - core[0]) / units:.3f} x {(core[3] - core[1]) / units:.3f} um, "
-          f"utilization {utilization:.1f}%, {placed_macros} macros, {chained} of {flops} scan flops on chains")
+    width, height = (core[2] - core[0]) / units, (core[3] - core[1]) / units
+    print(f"core {width:.3f} x {height:.3f} um, aspect {height / width:.3f}, "
+          f"the target is {args.aspect_ratio:g} within {args.aspect_tolerance:g}")
+    if not args.eco:
+        print(f"utilization {utilization:.1f}%, the target is {args.utilization:g}% within {args.utilization_tolerance:g}")
+    print(f"macros: {placed_macros} placed R0 or MY in the core, each with {args.channel:g} um free in front of its pins")
+    print(f"scan: {chained} of {flops} scan flops on {args.chains} chains, every one must be on exactly one")
+
+    # The start's target holds for the frozen floorplan alone. Replacements of banned cells
+    # are wider, so the ECO'd layout is held to the planned utilization after the ECO instead.
+    if args.eco:
+        start = utilization_of(check, frozen, frozen_macros, core_box(frozen, sites))
+        print(f"starting utilization {start:.1f}% on the frozen {args.frozen}, "
+              f"the target is {args.utilization:g}% within {args.utilization_tolerance:g}")
+        check_start_utilization(check, start, args, "starting utilization")
+        print(f"utilization after the ECO {utilization:.1f}% on {args.def_file}, the plan is at most {args.eco_utilization:g}%")
+        check.expect(utilization <= args.eco_utilization,
+                     f"utilization after the ECO {utilization:.1f}%, over the plan of at most {args.eco_utilization:g}%")
+        compare_with_frozen(check, design, frozen, macros, frozen_macros, sites, args)
     for failure in check.failures:
         print(f"FAIL {failure}")
     if check.failures:
         sys.exit(1)
-    print("floorplan and scan targets met")
+    print("floorplan and scan targets met" + (", and the ECO kept the frozen floorplan" if args.eco else ""))
 
 
 if __name__ == "__main__":

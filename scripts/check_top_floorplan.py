@@ -27,8 +27,15 @@ PIN_SIDES = [
 ]
 CHAINS = {0: "clk_core", 1: "clk_core", 2: "clk_core", 3: "clk_core", 4: "clk_ring"}
 PASS_THROUGH = re.compile(r"^(BUF|HB[0-9]|INV|CKINV)")
+BUFFER = re.compile(r"^(BUF|HB[0-9])")
+GATE = re.compile(r"^AND2x")
+SCAN_ENABLE = "scan_en"
 SCAN_FLOP = re.compile(r"^SDF")
 ORIENT_NAMES = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
+
+
+class InputError(Exception):
+    pass
 
 
 def tokenize(text):
@@ -101,9 +108,20 @@ def point_list(words, i, previous):
     return points, i
 
 
-def read_def(path):
+def read_def(path, wiring=True):
     with open(path) as handle:
-        words = tokenize(handle.read())
+        text = handle.read()
+    # The frozen layout is only compared for its outline, pins, macros and blockages, and its
+    # wiring alone takes most of a minute to read.
+    if not wiring:
+        for section in ("SPECIALNETS", "NETS"):
+            start = re.search(r"^%s\s" % section, text, re.M)
+            end = re.search(r"^END %s\b" % section, text, re.M)
+            if start and end:
+                text = text[:start.start()] + text[end.end():]
+    words = tokenize(text)
+    del text
+    sections = set()
     design = {"units": 1000, "die": None, "components": {}, "pins": {}, "blockages": [],
               "vias": {}, "special": [], "nets": {}}
     i = 0
@@ -122,6 +140,7 @@ def read_def(path):
             continue
         if word in ("COMPONENTS", "PINS", "BLOCKAGES", "VIAS", "SPECIALNETS", "NETS") and words[i - 1] != "END":
             section = word
+            sections.add(word)
             i += 3
             continue
         if word == "END" and words[i + 1] == section:
@@ -135,6 +154,11 @@ def read_def(path):
             i = end + 1
             continue
         i += 1
+    if design["die"] is None:
+        raise InputError(f"{path}: no DIEAREA")
+    for section in ("COMPONENTS", "PINS"):
+        if section not in sections:
+            raise InputError(f"{path}: no {section} section")
     return design
 
 
@@ -279,7 +303,7 @@ def check_outline(design, check):
     width = (x2 - x1) / units
     height = (y2 - y1) / units
     ratio = width / height
-    check.note(f"die {width:.3f} x {height:.3f} um, aspect {ratio:.4f}")
+    check.note(f"die {width:.3f} x {height:.3f} um, aspect {ratio:.4f}, the target is {ASPECT}:1 within {ASPECT_TOLERANCE:.1%}")
     if abs(ratio / ASPECT - 1) > ASPECT_TOLERANCE:
         check.fail(f"outline: aspect {ratio:.4f}, not {ASPECT}:1")
     return width, height
@@ -288,6 +312,7 @@ def check_outline(design, check):
 def check_partitions(design, macros, check):
     units = design["units"]
     partitions = {name: c for name, c in design["components"].items() if c["master"] == PARTITION}
+    design["channels"] = {}
     if len(partitions) != 4:
         check.fail(f"partitions: {len(partitions)} instances of {PARTITION}, not 4")
         return None
@@ -326,7 +351,8 @@ def check_partitions(design, macros, check):
             else:
                 continue
             facing += 1
-            check.note(f"channel {first} / {second}: {gap:.3f} um")
+            design["channels"][(first, second)] = gap
+            check.note(f"channel {first} / {second}: {gap:.3f} um, at most {CHANNEL_LIMIT} um")
             if gap > CHANNEL_LIMIT + 1e-6:
                 check.fail(f"channels: {first} and {second} face each other {gap:.3f} um apart, over {CHANNEL_LIMIT} um")
     if facing != 4:
@@ -357,7 +383,8 @@ def check_keepout(design, macros, vias, widths, check, width, height, array):
     size_y = (box[3] - box[1]) / units
     centre = ((box[0] + box[2]) / 2 / units, (box[1] + box[3]) / 2 / units)
     wanted = (KEEPOUT_CENTRE[0] * width, KEEPOUT_CENTRE[1] * height)
-    check.note(f"keep-out {size_x:.3f} x {size_y:.3f} um centred at ({centre[0]:.3f}, {centre[1]:.3f}) um")
+    check.note(f"keep-out {size_x:.3f} x {size_y:.3f} um centred at ({centre[0]:.3f}, {centre[1]:.3f}) um, "
+               f"the target is {KEEPOUT_SIZE} x {KEEPOUT_SIZE} um at ({wanted[0]:.3f}, {wanted[1]:.3f}) um")
     if abs(size_x - KEEPOUT_SIZE) > 0.01 or abs(size_y - KEEPOUT_SIZE) > 0.01:
         check.fail(f"keep-out: {size_x:.3f} x {size_y:.3f} um, not {KEEPOUT_SIZE} x {KEEPOUT_SIZE} um")
     if abs(centre[0] - wanted[0]) > 0.05 or abs(centre[1] - wanted[1]) > 0.05:
@@ -507,11 +534,34 @@ def check_chains(design, macros, check):
             net = net_of[(driver[0], follow)]
         return None
 
+    def enabled_by_scan(inst, pin):
+        """True when the gate's other inputs come from scan_en through buffers alone."""
+        others = [name for name, direction in macros[master(inst)]["pins"].items()
+                  if direction == "INPUT" and name != pin]
+        for other in others:
+            net = net_of.get((inst, other))
+            for _ in range(64):
+                driver = drivers.get(net)
+                if driver is None:
+                    return False
+                if driver[0] == "PIN":
+                    if driver[1] != SCAN_ENABLE:
+                        return False
+                    break
+                if not BUFFER.match(master(driver[0])):
+                    return False
+                net = net_of.get((driver[0], "A"))
+            else:
+                return False
+        return bool(others)
+
     def next_scan_pin(net, target):
-        """The SI pin or scan_out port that this net reaches, through buffers alone."""
+        """The SI pin or scan_out port that this net reaches, through buffers and the gates
+        that scan_en opens in front of the scan_out ports."""
         pending = [net]
         seen = set()
         found = []
+        closed.clear()
         while pending:
             current = pending.pop()
             if current in seen:
@@ -522,12 +572,15 @@ def check_chains(design, macros, check):
             for inst, pin in loads.get(current, []):
                 if pin == "SI":
                     found.append((inst, pin))
-                elif PASS_THROUGH.match(master(inst)):
+                elif PASS_THROUGH.match(master(inst)) or (GATE.match(master(inst)) and enabled_by_scan(inst, pin)):
                     out = output_of(inst)
                     if out:
                         pending.append(out)
+                elif GATE.match(master(inst)):
+                    closed.append(inst)
         return found
 
+    closed = []
     chained = set()
     flops = {name for name, c in design["components"].items() if SCAN_FLOP.match(c["master"])}
     for chain, clock in CHAINS.items():
@@ -544,7 +597,8 @@ def check_chains(design, macros, check):
                 break
             flops_reached = [inst for inst, pin in reached if inst != "PIN"]
             if len(flops_reached) != 1:
-                check.fail(f"chains: chain {chain} reaches {len(flops_reached)} scan inputs after {len(members)} flops")
+                gates = f", and {len(closed)} AND gates that {SCAN_ENABLE} does not open, such as {closed[0]}" if closed else ""
+                check.fail(f"chains: chain {chain} reaches {len(flops_reached)} scan inputs after {len(members)} flops{gates}")
                 members = None
                 break
             inst = flops_reached[0]
@@ -562,7 +616,8 @@ def check_chains(design, macros, check):
             continue
         chained.update(members)
         roots = {clock_root(inst) for inst in members}
-        check.note(f"chain {chain}: {len(members)} flops on {', '.join(sorted(str(r) for r in roots))}")
+        check.note(f"chain {chain}: {len(members)} flops on {', '.join(sorted(str(r) for r in roots))}, "
+                   f"the target is scan_in[{chain}] to scan_out[{chain}] on {clock} alone")
         if not members:
             check.fail(f"chains: chain {chain} holds no flop")
         elif roots != {clock}:
@@ -570,6 +625,83 @@ def check_chains(design, macros, check):
     missing = flops - chained
     if missing:
         check.fail(f"chains: {len(missing)} scan flops on no chain, such as {sorted(missing)[0]}")
+
+
+def compare_with_frozen(design, frozen, frozen_macros, check, args):
+    units = design["units"]
+
+    def microns(box):
+        return f"{(box[2] - box[0]) / units:.3f} x {(box[3] - box[1]) / units:.3f} um"
+
+    check.note(f"frozen layout {args.frozen}: outline, pins, macros, blockages and channels must be the same")
+    if units != frozen["units"]:
+        check.fail(f"frozen: {units} DEF units a micron, the frozen layout has {frozen['units']}")
+    check.note(f"outline: die {microns(design['die'])} at {design['die'][:2]}, "
+               f"the frozen layout's {microns(frozen['die'])} at {frozen['die'][:2]}")
+    if design["die"] != frozen["die"]:
+        check.fail(f"outline: die {microns(design['die'])} at {design['die'][:2]}, "
+                   f"the frozen layout's is {microns(frozen['die'])} at {frozen['die'][:2]}")
+
+    def pin_key(pin):
+        return (pin["location"], pin["layers"], pin["direction"], pin["use"])
+
+    pins, frozen_pins = design["pins"], frozen["pins"]
+    moved = sorted(name for name in set(pins) & set(frozen_pins) if pin_key(pins[name]) != pin_key(frozen_pins[name]))
+    added = sorted(set(pins) - set(frozen_pins))
+    gone = sorted(set(frozen_pins) - set(pins))
+    check.note(f"pins: {len(frozen_pins) - len(moved) - len(gone)} of {len(frozen_pins)} as in the frozen layout "
+               f"(place, layer, shape, direction), {len(added)} new; none may change")
+    for name in moved[:args.list]:
+        layers = " ".join(layer for layer, _ in pins[name]["layers"])
+        frozen_layers = " ".join(layer for layer, _ in frozen_pins[name]["layers"])
+        check.fail(f"pins: {name} is at {pins[name]['location']} on {layers}, "
+                   f"the frozen layout has it at {frozen_pins[name]['location']} on {frozen_layers}")
+    if len(moved) > args.list:
+        check.fail(f"pins: {len(moved) - args.list} more moved")
+    if added:
+        check.fail(f"pins: {len(added)} new, such as {' '.join(added[:args.list])}")
+    if gone:
+        check.fail(f"pins: {len(gone)} gone, such as {' '.join(gone[:args.list])}")
+
+    def placed_macros(layout):
+        return {name: (c["master"], c["status"], c["location"], c["orient"]) for name, c in layout["components"].items()
+                if c["master"] == PARTITION or c["master"].startswith("fakeram")}
+
+    def where(entry):
+        master, status, location, orient = entry
+        return f"{master} {status} at {location} {ORIENT_NAMES.get(orient, orient)}"
+
+    placed, frozen_placed = placed_macros(design), placed_macros(frozen)
+    changed = sorted(name for name in set(placed) & set(frozen_placed) if placed[name] != frozen_placed[name])
+    check.note(f"macros: {len(frozen_placed) - len(changed) - len(set(frozen_placed) - set(placed))} of "
+               f"{len(frozen_placed)} partitions and SRAMs at the frozen layout's place and orientation, "
+               f"{len(set(placed) - set(frozen_placed))} new; none may change")
+    for name in changed:
+        check.fail(f"macros: {name} is {where(placed[name])}, the frozen layout has {where(frozen_placed[name])}")
+    for name in sorted(set(placed) - set(frozen_placed)):
+        check.fail(f"macros: {name} {placed[name][0]} is new")
+    for name in sorted(set(frozen_placed) - set(placed)):
+        check.fail(f"macros: {name} {frozen_placed[name][0]} is gone")
+
+    def blockage_list(layout):
+        return sorted((b["kind"], b["layer"] or "", b["soft"], b["box"]) for b in layout["blockages"])
+
+    blockages, frozen_blockages = blockage_list(design), blockage_list(frozen)
+    check.note(f"blockages: {len(blockages)}, the frozen layout has {len(frozen_blockages)}; each must be the same")
+    for kind, layer, _, box in sorted(set(blockages) - set(frozen_blockages))[:args.list]:
+        check.fail(f"blockages: {' '.join(filter(None, (kind, layer)))} ({box[0]} {box[1]}) ({box[2]} {box[3]}) "
+                   f"is not in the frozen layout")
+    for kind, layer, _, box in sorted(set(frozen_blockages) - set(blockages))[:args.list]:
+        check.fail(f"blockages: {' '.join(filter(None, (kind, layer)))} ({box[0]} {box[1]}) ({box[2]} {box[3]}) "
+                   f"of the frozen layout is gone")
+
+    check_partitions(frozen, frozen_macros, Check())
+    for pair in sorted(set(design.get("channels", {})) | set(frozen.get("channels", {}))):
+        gap = design.get("channels", {}).get(pair)
+        frozen_gap = frozen.get("channels", {}).get(pair)
+        if gap != frozen_gap:
+            check.fail(f"channels: {pair[0]} / {pair[1]} {gap if gap is None else f'{gap:.3f} um'}, "
+                       f"the frozen layout's {frozen_gap if frozen_gap is None else f'{frozen_gap:.3f} um'}")
 
 
 def read_settings(path):
@@ -588,26 +720,38 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--no-chains", action="store_true", help="for a layout before stitching")
+    parser.add_argument("--eco", action="store_true", help="the layout is an ECO of --frozen and must keep its floorplan")
+    parser.add_argument("--frozen", help="DEF of the frozen layout that the ECO started from")
+    parser.add_argument("--frozen-lef", nargs="+", help="LEF files of the frozen layout, if not those of --lef")
+    parser.add_argument("--list", type=int, default=5, help="names shown for each finding")
     args = parser.parse_args()
+    if args.eco != bool(args.frozen):
+        parser.error("--eco and --frozen go together")
 
-    macros, vias, widths = read_lefs(args.lef)
-    design = read_def(args.def_file)
-    settings = read_settings(args.settings)
+    try:
+        macros, vias, widths = read_lefs(args.lef)
+        settings = read_settings(args.settings)
+        design = read_def(args.def_file)
+        if args.eco:
+            frozen_macros = read_lefs(args.frozen_lef)[0] if args.frozen_lef else macros
+            frozen = read_def(args.frozen, wiring=False)
+    except (OSError, InputError, ValueError, KeyError, IndexError) as error:
+        print(f"floorplan check cannot run: {error}")
+        return 2
     check = Check()
     unknown = sorted({c["master"] for c in design["components"].values()} - set(macros))
     if unknown:
         check.fail(f"views: no LEF for {', '.join(unknown[:3])}")
-    if design["die"] is None:
-        check.fail("outline: the DEF has no DIEAREA")
-    else:
-        width, height = check_outline(design, check)
-        array = check_partitions(design, macros, check)
-        check_srams(design, check)
-        check_keepout(design, macros, vias, widths, check, width, height, array)
-        check_pins(design, check)
-        check_layers(design, vias, settings, check)
-        if not args.no_chains:
-            check_chains(design, macros, check)
+    width, height = check_outline(design, check)
+    array = check_partitions(design, macros, check)
+    check_srams(design, check)
+    check_keepout(design, macros, vias, widths, check, width, height, array)
+    check_pins(design, check)
+    check_layers(design, vias, settings, check)
+    if not args.no_chains:
+        check_chains(design, macros, check)
+    if args.eco:
+        compare_with_frozen(design, frozen, frozen_macros, check, args)
 
     for text in check.notes:
         print(text)

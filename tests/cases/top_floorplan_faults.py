@@ -31,6 +31,11 @@ MACRO BUFx2_ASAP7_75t_R CLASS CORE ; SIZE 0.324 BY 0.27 ;
   PIN A DIRECTION INPUT ; END A
   PIN Y DIRECTION OUTPUT ; END Y
 END BUFx2_ASAP7_75t_R
+MACRO AND2x2_ASAP7_75t_R CLASS CORE ; SIZE 0.324 BY 0.27 ;
+  PIN A DIRECTION INPUT ; END A
+  PIN B DIRECTION INPUT ; END B
+  PIN Y DIRECTION OUTPUT ; END Y
+END AND2x2_ASAP7_75t_R
 END LIBRARY
 """
 
@@ -177,14 +182,46 @@ FAULTS = [
 ]
 
 
-def run(directory, name, sections, settings=SETTINGS):
+# the functional ECO's gate in front of scan_out[0], opened by the given net
+def output_gate(enable):
+    def change(sections):
+        replace("NETS", "- core_a_q ( core_a QN ) ( PIN scan_out[0] ) ;",
+                "- core_a_q ( core_a QN ) ( eco_outputs_scan_0 A ) ;")(sections)
+        sections["COMPONENTS"].append("- eco_outputs_scan_0 AND2x2_ASAP7_75t_R + PLACED ( 99000 2000 ) N ;")
+        sections["NETS"].append("- eco_outputs_scan_out_0 ( eco_outputs_scan_0 Y ) ( PIN scan_out[0] ) ;")
+        sections["NETS"].append(f"- {enable} ( PIN {enable} ) ( eco_outputs_scan_0 B ) ;")
+    return change
+
+
+# faults that only the comparison with the frozen layout finds, each on the ECO'd layout
+ECO_FAULTS = [
+    ("eco: pin moved along its edge", replace("PINS", "PLACED ( 0 130000 ) E", "PLACED ( 0 130500 ) E"),
+     "pins: load_valid is at (0, 130500) on M4, the frozen layout has it at (0, 130000) on M4"),
+    ("eco: sram mirrored", replace("COMPONENTS", "u_accum_1 fakeram_256x128 + FIXED ( 140346 43200 ) N",
+                                   "u_accum_1 fakeram_256x128 + FIXED ( 140346 43200 ) FN"),
+     "macros: u_accum_1 is fakeram_256x128 FIXED at (140346, 43200) MY, the frozen layout has"),
+    ("eco: partition moved", replace("COMPONENTS", "u_engine_0 view_engine + FIXED ( 161116", "u_engine_0 view_engine + FIXED ( 161616"),
+     "channels: u_engine_0 / u_engine_1 11.500 um, the frozen layout's 12.000 um"),
+    ("eco: outline taller", die(355104, 273290),
+     "outline: die 355.104 x 273.290 um at (0, 0), the frozen layout's is 355.104 x 273.240 um at (0, 0)"),
+    ("eco: keep-out moved by 0.04 um", lambda sections: sections.update(BLOCKAGES=[
+        line.replace(f"( {KEEPOUT[0]} ", f"( {KEEPOUT[0] + 40} ").replace(f"( {KEEPOUT[2]} ", f"( {KEEPOUT[2] + 40} ")
+        for line in sections["BLOCKAGES"]]),
+     "blockages: PLACEMENT (127082 148944) (157082 178944) is not in the frozen layout"),
+]
+
+
+def run(directory, name, sections, settings=SETTINGS, frozen=None):
     def_path = os.path.join(directory, f"{name}.def")
     settings_path = os.path.join(directory, f"{name}.mk")
     write_def(def_path, sections)
     with open(settings_path, "w") as handle:
         handle.write(settings)
-    result = subprocess.run([sys.executable, CHECK, "--def", def_path, "--lef", os.path.join(directory, "case.lef"),
-                             "--settings", settings_path], capture_output=True, text=True)
+    command = [sys.executable, CHECK, "--def", def_path, "--lef", os.path.join(directory, "case.lef"),
+               "--settings", settings_path]
+    if frozen:
+        command += ["--eco", "--frozen", frozen]
+    result = subprocess.run(command, capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
 
@@ -193,25 +230,43 @@ def main():
     with tempfile.TemporaryDirectory() as directory:
         with open(os.path.join(directory, "case.lef"), "w") as handle:
             handle.write(LEF)
-        code, output = run(directory, "clean", layout())
-        if code != 0:
-            problems.append(f"clean layout: the check failed\n{output}")
-        else:
-            print("clean layout: passes")
-        cases = [(name, change, expected, SETTINGS) for name, change, expected in FAULTS]
-        cases.append(("signals allowed on M8", lambda sections: None, "settings: MAX_ROUTING_LAYER is M8, not M7",
-                      SETTINGS.replace("MAX_ROUTING_LAYER := M7", "MAX_ROUTING_LAYER := M8")))
-        for name, change, expected, settings in cases:
+        frozen = os.path.join(directory, "frozen.def")
+        write_def(frozen, layout())
+        clean = [("clean layout", lambda sections: None, None),
+                 ("scan_out behind a gate that scan_en opens", output_gate("scan_en"), None),
+                 ("eco: clean, with the output gate", output_gate("scan_en"), frozen)]
+        for name, change, reference in clean:
             sections = layout()
             change(sections)
-            code, output = run(directory, name.replace(" ", "_"), sections, settings)
+            code, output = run(directory, name.replace(" ", "_").replace(":", ""), sections, frozen=reference)
+            if code != 0:
+                problems.append(f"{name}: the check failed\n{output}")
+            else:
+                print(f"{name}: passes")
+        cases = [(name, change, expected, SETTINGS, None) for name, change, expected in FAULTS]
+        cases.append(("signals allowed on M8", lambda sections: None, "settings: MAX_ROUTING_LAYER is M8, not M7",
+                      SETTINGS.replace("MAX_ROUTING_LAYER := M7", "MAX_ROUTING_LAYER := M8"), None))
+        cases.append(("scan_out behind a gate that the core reset opens", output_gate("rst_core_n"),
+                      "chains: chain 0 reaches 0 scan inputs after 1 flops, and 1 AND gates that scan_en does not "
+                      "open, such as eco_outputs_scan_0", SETTINGS, None))
+        cases += [(name, change, expected, SETTINGS, frozen) for name, change, expected in ECO_FAULTS]
+        for name, change, expected, settings, reference in cases:
+            sections = layout()
+            change(sections)
+            code, output = run(directory, name.replace(" ", "_").replace(":", ""), sections, settings, reference)
             if code == 1 and expected in output:
                 print(f"{name}: fails as it should")
             else:
                 problems.append(f"{name}: exit {code}, expected a failure with '{expected}'\n{output}")
+        code, output = run(directory, "eco_frozen_missing", layout(), frozen=os.path.join(directory, "missing.def"))
+        if code == 2 and "floorplan check cannot run" in output:
+            print("eco: frozen layout missing: cannot run, exit 2 as it should")
+        else:
+            problems.append(f"eco: frozen layout missing: exit {code}, expected 2\n{output}")
+    total = len(clean) + len(cases) + 1
     for problem in problems:
         print(f"FAIL {problem}")
-    print("FAIL" if problems else "PASS", f"{len(FAULTS) + 2 - len(problems)} of {len(FAULTS) + 2} cases")
+    print("FAIL" if problems else "PASS", f"{total - len(problems)} of {total} cases")
     return 1 if problems else 0
 
 
