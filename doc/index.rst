@@ -8,3 +8,4 @@ Palani-BP
    interface
    integration
    design_review
+   releases

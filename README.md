@@ -29,7 +29,7 @@ not run, fails (see the open items).
 Release runs (`signoff run --release`) of the four configurations, in a clone
 beside the specification's lock on the clean run's build at 1ba1c77: SIGNOFF
 PASS for all four, with the lock and the record compared
-(`runs/signoff/release.txt`). Release 1.0 is tagged `v1.0`.
+(`runs/signoff/release.txt`). Release 1.0 is commit aa63259 (`doc/releases.rst`).
 
 The ECO'd top was the last item: the top routes and lays straps over the
 partitions through the gaps of the frozen partition abstract, and the
