@@ -282,10 +282,11 @@ scan input from the QN of the flop before it, so a chain inverts once at every
 flop. The pattern generator must be given the length and inversion of each
 chain, which follow from the stitched netlist.
 
-In functional mode each ``scan_out`` bit carries the last flop of its chain. In the four-state
-power-up run on the routed netlists (see the README), 19 of the 21 bits stayed unknown through
-all 6,513 cycles, since their last flops hold data and have no reset: the chip must not use
-``scan_out`` outside test.
+In release 1.0 each ``scan_out`` bit carries the last flop of its chain in functional mode. In
+the four-state power-up run on the routed netlists (see the README), 19 of the 21 bits stayed
+unknown through all 6,513 cycles, since their last flops hold data and have no reset, so with
+that release the chip must not use ``scan_out`` outside test. From release 1.1 every bit is 0
+while ``scan_en`` is 0 (*Interface and behaviour*, section "Top-level ports").
 
 The clock gates pass the clock while ``scan_en`` is high. The SRAMs are not
 in any chain and their chip enables are held low during shift. The block has

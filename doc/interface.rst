@@ -21,10 +21,14 @@ A core reset alone does the following.
 
 * The reset takes effect when it has passed the two synchronizer stages, at
   the second ``clk_core`` edge that samples ``rst_core_n`` low, and ends at the
-  second edge that samples it high. ``load_ready`` and ``vox_valid`` are low
-  from the first of these edges until after the second, so no beat is taken or
-  offered while the logic behind the ports is in reset. A beat accepted in the
-  cycle before the reset takes effect is lost with the rest of the state.
+  second edge that samples it high. ``load_ready``, ``vox_valid`` and
+  ``vox_last`` are low from the first of these edges until after the second,
+  so no beat is taken or offered while the logic behind the ports is in reset.
+  The synchronized reset forces all three low itself, so they are known from
+  that edge on, also after power-up, and a last beat caught on the port by the
+  reset loses ``vox_last`` at the same edge as ``vox_valid``. A beat accepted
+  in the cycle before the reset takes effect is lost with the rest of the
+  state.
 * All tiles, passes, loaded buffers and control-point slots are forgotten. The
   accumulators and the output FIFO are emptied. A tile that was being sent out
   is cut short without ``vox_last``.
@@ -101,7 +105,7 @@ Top-level ports
      - out
      - 1
      - clk_core
-     - voxel beat valid
+     - voxel beat valid, low in a core reset
    * - vox_ready
      - in
      - 1
@@ -111,7 +115,8 @@ Top-level ports
      - out
      - 1
      - clk_core
-     - final beat of a tile
+     - final beat of a tile, low from the same ``clk_core`` edge of a core reset
+       as ``vox_valid``
    * - vox_data
      - out
      - 128
@@ -151,7 +156,7 @@ Top-level ports
      - out
      - 21
      -
-     - scan chain outputs
+     - scan chain outputs, every bit 0 while ``scan_en`` is 0
 
 Both streams follow the usual valid/ready rules. A source holds valid and the
 beat's contents until the beat is accepted. ``vox_valid`` and the voxel beat

@@ -95,6 +95,14 @@ running, and no port accepts a transfer while the logic behind it is in reset.
 The full behaviour of each reset is given in *Interface and behaviour*,
 section "Clocks and resets".
 
+No control output is unknown once a reset has passed its synchronizer.
+``load_ready``, ``vox_valid`` and ``vox_last`` are forced low by the
+synchronized core reset itself, not by the registers that it clears (in the
+RTL, ``vox_valid = out_valid & rst_n`` and ``vox_last = out_last & rst_n``).
+All three are therefore low from the same ``clk_core`` edge, the second that
+samples ``rst_core_n`` low, also after power-up. Every ``scan_out`` bit is 0
+while ``scan_en`` is 0, in and out of reset (see section "Scan").
+
 The configuration crosses from the ring domain to the core, and status and
 counters cross back, each as a held bundle qualified by a toggle handshake.
 A sender starts a new transfer whenever its handshake is idle, so a receiver
@@ -614,3 +622,9 @@ gate is a kit ICG cell behind the ``clock_gate`` wrapper, with its test enable
 on ``scan_en``, so every gated register shifts. The SRAM wrappers hold chip
 enable low while ``scan_en`` is 1. ``scan_en`` reaches every scan flop and
 clock gate through a buffer tree and is not registered at the partition pins.
+
+The last flop of a chain holds data and has no reset, so each ``scan_out``
+port of the top is driven through an AND gate enabled by ``scan_en``, placed
+ahead of the port's buffer. Chains 5 to 20 pass these gates from the
+partitions' ``scan_out`` pins. The gates and the reset gate on ``vox_last``
+are added to the kit update's routed top by the functional ECO of release 1.1.
