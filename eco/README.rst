@@ -8,3 +8,32 @@ as a patch, which make applies to a copy of the sources in the ECO's build folde
 The kit update needs no such patch. Its ECO changes cells and wires only, by the scripted
 stage in ``flow/eco/`` on each level's frozen routed database, and the RTL and testbench are
 those of the frozen design.
+
+Outputs at reset and outside test
+---------------------------------
+
+Release 1.1 changes the top's outputs in two ways, on the kit update's routed top.
+
+``outputs.patch`` gates ``vox_last`` in ``rtl/vox_egress.sv`` with the synchronized core reset,
+as ``vox_valid`` already is. In release 1.0 a core reset that caught a tile's last beat on the
+port took ``vox_valid`` low but left ``vox_last`` high for one more ``clk_core`` cycle, because
+``out_last`` clears only at the next edge. With the patch both are low from the same edge. The
+patch also adds the testbench run ``last_beat_reset`` and a port check for this, which
+``tb/README.rst`` describes. In the routed top the change is one gate that joins
+``vox_last`` and the synchronized core reset.
+
+``make eco-rtl`` copies ``rtl/`` and ``tb/`` to ``build/eco_outputs/src`` and applies the patch
+there without fuzz, again whenever the content of the patch or of those sources changes. The
+design description ``designs/palani_bp_outputs_eco.json`` takes ``vox_egress.sv`` and
+``palani_bp_tb.sv`` from that copy and every other file from ``rtl/`` and ``tb/``, so the
+partition's RTL is that of the kit update.
+
+Every ``scan_out`` bit must be 0 while ``scan_en`` is 0. The RTL has no such gates, because the
+chains do not exist before the layout. In a rebuild from RTL they belong to the scan stage: the
+scan swap (``flow/common/scan_swap.tcl``, sourced by the level's
+``flow/palani_bp/scan_swap.tcl``) and the stitching after the first global placement
+(``flow/palani_bp/place.tcl``), which today connects each chain's last flop straight to its
+port. In this ECO they are added to the routed top by ``flow/eco_outputs/outputs.tcl``, one AND
+gate per bit ahead of the port's buffer with ``scan_en`` as its enable. Chains 0 to 4 end in the
+top, and chains 5 to 20 end in the partitions, whose ``scan_out`` pins feed the top's ports
+through these gates.

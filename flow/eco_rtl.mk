@@ -1,0 +1,19 @@
+# patched copy of the RTL and testbench for the functional ECO at the top's outputs
+ECO_RTL_DIR ?= build/eco_outputs/src
+ECO_RTL_PATCH := eco/outputs.patch
+ECO_RTL_SOURCES = $(wildcard rtl/*.sv tb/*.sv tb/*.f tb/*.rst tb/ram/*.sv)
+
+.PHONY: eco-rtl
+eco-rtl: $(ECO_RTL_DIR)/patched
+
+$(ECO_RTL_DIR)/sources.stamp: FORCE
+	$(call content_stamp,$(ECO_RTL_PATCH) $(ECO_RTL_SOURCES))
+
+# the patch must apply exactly, since fuzz could land a hunk on the wrong line of the
+# frozen sources
+$(ECO_RTL_DIR)/patched: $(ECO_RTL_DIR)/sources.stamp
+	@echo "eco-rtl: $(ECO_RTL_PATCH) on a copy of rtl/ and tb/ in $(ECO_RTL_DIR)"
+	@rm -rf $@ $(ECO_RTL_DIR)/rtl $(ECO_RTL_DIR)/tb
+	@cp -r rtl tb $(ECO_RTL_DIR)/
+	@patch -s -d $(ECO_RTL_DIR) -p1 -F 0 -r - < $(ECO_RTL_PATCH)
+	@touch $@
