@@ -12,6 +12,10 @@ while [ $# -gt 0 ]; do
   case "$1" in
     --patch)
       patch_file=$2
+      if [ ! -f "$patch_file" ]; then
+        echo "four-state: no patch file '$patch_file'"
+        exit 1
+      fi
       shift 2
       ;;
     --netlist)
@@ -28,14 +32,16 @@ done
 rm -rf "$build"
 mkdir -p "$build"
 
+# a patch may change the testbench as well as the RTL, so both are copied and listed from the copy
 files=tb/palani_bp_tb.f
 if [ -n "$patch_file" ]; then
-  cp -r rtl "$build/rtl"
-  if ! patch -s -d "$build" -p1 < "$patch_file"; then
+  cp -r rtl tb "$build/"
+  if ! patch -s -d "$build" -p1 -F 0 -r - < "$patch_file"; then
     echo "four-state: $patch_file does not apply"
     exit 1
   fi
-  sed -e "s#^-y rtl\$#-y $build/rtl#" -e "s#^rtl/#$build/rtl/#" tb/palani_bp_tb.f > "$build/files.f"
+  sed -e "s#^-y rtl\$#-y $build/rtl#" -e "s#^-y tb/#-y $build/tb/#" -e "s#^rtl/#$build/rtl/#" \
+    -e "s#^tb/#$build/tb/#" tb/palani_bp_tb.f > "$build/files.f"
   files=$build/files.f
 fi
 

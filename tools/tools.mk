@@ -55,6 +55,12 @@ $(BUILD)/equivalence/pass: $(BUILD)/equivalence.stamp
 four-state:
 	POPPY=$(POPPY) THREADS=$(THREADS) tools/four_state.sh
 
+# the same run on the RTL and testbench with the functional ECO's patch at the top's outputs
+.PHONY: four-state-outputs
+four-state-outputs:
+	POPPY=$(POPPY) THREADS=$(THREADS) FOUR_STATE_BUILD=$(ECO_RTL_DIR)/four_state \
+	  tools/four_state.sh --patch $(ECO_RTL_PATCH)
+
 # flat timing of the top with the partitions' own netlists and parasitics, each mode at SS for
 # setup and FF for hold, one session each
 .PHONY: flat-timing
