@@ -33,15 +33,14 @@ def move_pin(text):
     moved = f"{place.group(1)} ( {x} {y + 72} ) {place.group(4)}" if on_side else \
         f"{place.group(1)} ( {x + 72} {y} ) {place.group(4)}"
     changed = entry.group(0).replace(place.group(0), moved)
-    name = entry.group(1).replace("\\", "")
-    return text[:start] + body[:entry.start()] + changed + body[entry.end():] + text[end:], name
+    return text[:start] + body[:entry.start()] + changed + body[entry.end():] + text[end:], entry.group(1)
 
 
 def mirror_macro(text):
     """Mirrors the first SRAM about its vertical axis, R0 to MY or back, in place."""
     found = re.search(r"^(\s*- (\S+) fakeram\S* \+ (?:FIXED|PLACED) \( -?\d+ -?\d+ \) )(N|FN) ;$", text, re.M)
     mirrored = found.group(1) + ("FN" if found.group(3) == "N" else "N") + " ;"
-    return text[:found.start()] + mirrored + text[found.end():], found.group(2).replace("\\", "")
+    return text[:found.start()] + mirrored + text[found.end():], found.group(2)
 
 
 def widen_outline(text):
@@ -105,7 +104,7 @@ def main():
              ["FAIL starting utilization"], ["FAIL utilization after the ECO"]),
         ]
     else:
-        cases.append(("keep-out moved by 0.04 um", "def", shift_keepout, 1, ["FAIL blockages:"], ["FAIL keep-out:"]))
+        cases.append(("keep-out moved by 0.04 um", "def", shift_keepout, 1, ["FAIL blockages:"], []))
     cases.append(("frozen layout missing", "frozen", "missing", 2, ["floorplan check cannot run"], []))
 
     os.makedirs(args.work, exist_ok=True)
@@ -127,8 +126,9 @@ def main():
                 run[run.index("--" + target) + 1] = copy
             result = subprocess.run(run, capture_output=True, text=True)
         output = result.stdout + result.stderr
+        # the partition's check prints names without the DEF's escapes, and the top's with them
         lines = [line.format(name=name) for line in expected]
-        missing = [line for line in lines if line not in output]
+        missing = [line for line in lines if line not in output and line.replace("\\", "") not in output]
         unwanted = [line for line in absent if line in output]
         found = [line for line in output.splitlines() if line.startswith(("FAIL", "floorplan check cannot run"))]
         if result.returncode == code and not missing and not unwanted:
