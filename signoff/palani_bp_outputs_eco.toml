@@ -239,3 +239,43 @@ sources.VSS = [
   ["M9", 337.5, 204.5], ["M9", 337.5, 206.5], ["M9", 337.5, 208.5], ["M9", 337.5, 210.5], ["M9", 337.5, 212.5], ["M9", 337.5, 214.5], ["M9", 337.5, 216.5], ["M9", 337.5, 218.5], ["M9", 337.5, 220.5],
   ["M9", 337.5, 254.5], ["M9", 337.5, 256.5], ["M9", 337.5, 258.5], ["M9", 337.5, 260.5], ["M9", 337.5, 262.5], ["M9", 337.5, 264.5], ["M9", 337.5, 266.5], ["M9", 337.5, 268.5], ["M9", 337.5, 270.5]
 ]
+
+# planted faults of the functional ECO's own checks, each on a copy of the changed top or of
+# the inputs that it is held to (tests/cases/outputs_eco_faults.py)
+[[fault]]
+name = "outputs_last_gate_bypassed"
+build = "python3 tests/cases/outputs_eco_faults.py --write last_bypassed build/eco_outputs/palani_bp/8_final.v"
+command = "make eco-outputs-four-state"
+says = "vox_last x"
+needs = ["build/eco_outputs/palani_bp/8_final.v", "build/eco/view_engine/8_final.v", "build/kit/asap7_update"]
+
+[[fault]]
+name = "outputs_scan_gate_held_open"
+build = "python3 tests/cases/outputs_eco_faults.py --write enable_tied build/eco_outputs/palani_bp/8_final.v"
+command = "make eco-outputs-scan-shift"
+says = "which scan_en alone does not open"
+needs = ["build/eco_outputs/palani_bp/8_final.v", "build/eco/view_engine/8_final.v", "build/kit/asap7_update"]
+
+# The proof is called on its target with the netlist taken as made, since the database that
+# the netlist is written from is not copied. Against the frozen vox_egress.sv it ends without
+# an answer once its budget is spent (about 11 minutes), which fails the step.
+[[fault]]
+name = "outputs_equivalence_frozen_rtl"
+build = "cp rtl/vox_egress.sv build/eco_outputs/src/rtl/vox_egress.sv"
+command = "make -o build/eco_outputs/palani_bp/8_final.v DESIGN=palani_bp OUTPUTS_ECO=1 PLATFORM_DIR=build/kit/asap7_update BUILD=build/eco_outputs/palani_bp ENGINE_VIEWS=build/eco/view_engine/views MACRO_GDS=build/eco/view_engine/8_final.gds build/eco_outputs/palani_bp/outputs_equivalence/pass"
+says = "failed: see build/eco_outputs/palani_bp/logs/equivalence.log"
+needs = ["build/eco_outputs/palani_bp/8_final.v", "build/eco_outputs/src", "build/palani_bp/1_synth_stages", "build/kit/asap7_update", "build/eco/view_engine/views"]
+
+[[fault]]
+name = "outputs_start_cell_moved"
+build = "python3 tests/cases/outputs_eco_faults.py --write moved_cell build/eco_outputs/palani_bp/8_final.def"
+command = "make DESIGN=palani_bp eco-outputs-check"
+says = "cells, macros or partitions of the start moved or turned"
+needs = ["build/eco/palani_bp/8_final.def", "build/eco_outputs/palani_bp/8_final.def", "build/eco_outputs/palani_bp/8_final.gds", "build/eco_outputs/palani_bp/reports/8_final.func.summary.txt", "build/eco/view_engine/8_final.gds", "build/view_engine/views/view_engine.lef"]
+
+[[fault]]
+name = "outputs_frozen_partition_gds"
+build = "cp build/view_engine/8_final.gds build/eco/view_engine/8_final.gds"
+command = "make DESIGN=palani_bp eco-outputs-check"
+says = "differs from the kit update's"
+needs = ["build/eco/palani_bp/8_final.def", "build/eco_outputs/palani_bp/8_final.def", "build/eco_outputs/palani_bp/8_final.gds", "build/eco_outputs/palani_bp/reports/8_final.func.summary.txt", "build/eco/view_engine/8_final.gds", "build/view_engine/8_final.gds", "build/view_engine/views/view_engine.lef"]
