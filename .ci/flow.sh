@@ -5,8 +5,17 @@ cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 threads=${CI_THREADS:-8}
 
-# function: lock, descriptions, bench, coverage and mutants
-.ci/signoff_only.sh signoff/palani_bp.toml build/ci/function --only lock,design,bench,coverage,mutants
+# function: lock, descriptions, bench, coverage and mutants of the RTL as it now stands, which is
+# the frozen RTL with the functional ECO's patch. Its configuration reads the kit update's Liberty
+make THREADS=$threads kit
+make eco-rtl
+.ci/signoff_only.sh signoff/palani_bp_outputs_eco.toml build/ci/function -j "$threads" \
+  --only lock,design,bench,coverage,mutants
+make DESIGN=palani_bp THREADS=$threads four-state-outputs
+
+# the frozen RTL's coverage and mutants are left to the run above, which differs from it in one
+# line, because at 4 threads they would add about 5 minutes
+.ci/signoff_only.sh signoff/palani_bp.toml build/ci/function_frozen -j "$threads" --only lock,design,bench
 .ci/signoff_only.sh signoff/view_engine.toml build/ci/engine_design --only lock,design
 
 # partition: placement, floorplan and scan check, equivalence, early sign-off
