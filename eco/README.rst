@@ -28,9 +28,9 @@ design description ``designs/palani_bp_outputs_eco.json`` takes ``vox_egress.sv`
 ``palani_bp_tb.sv`` from that copy and every other file from ``rtl/`` and ``tb/``, so the
 partition's RTL is that of the kit update.
 
-Every ``scan_out`` bit must be 0 while ``scan_en`` is 0. The RTL has no such gates, because the
-chains do not exist before the layout. In a rebuild from RTL they belong to the scan stage: the
-scan swap (``flow/common/scan_swap.tcl``, sourced by the level's
+Every ``scan_out`` bit must be 0 while ``scan_en`` is 0. The RTL ties every bit to 0, because
+the chains are made in the layout, so the gates are no RTL change. In a rebuild from RTL they
+belong to the scan stage: the scan swap (``flow/common/scan_swap.tcl``, sourced by the level's
 ``flow/palani_bp/scan_swap.tcl``) and the stitching after the first global placement
 (``flow/palani_bp/place.tcl``), which today connects each chain's last flop straight to its
 port. In this ECO they are added to the routed top by ``flow/eco_outputs/outputs.tcl``, one AND
