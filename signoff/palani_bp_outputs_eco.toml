@@ -90,8 +90,8 @@ gds = "build/eco_outputs/palani_bp/8_final.gds"
 start = "build/eco/palani_bp/8_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic"]
 layers = ["M8", "M9"]
-except = ["eco_outputs_*"]
-reason = "the gates that the functional ECO adds: one AND gate on each scan_out bit, enabled by scan_en, and one on vox_last, enabled by the synchronized core reset"
+except = ["scan_out*", "vox_last"]
+reason = "the outputs that the functional ECO changes: each scan_out bit is gated by scan_en (an AND gate ahead of its port buffer) and vox_last by the synchronized core reset that gates vox_valid (a NOR gate with the value inverted)"
 
 [[mode]]
 name = "func"
