@@ -198,10 +198,12 @@ eco-signoff:
 	$(MAKE) DESIGN=view_engine eco
 	$(MAKE) DESIGN=view_engine slvt scan-shift SLVT_DEF=build/eco/view_engine/8_final.def \
 	  SCAN_NETLIST=build/eco/view_engine/8_final.v SCAN_BUILD=build/eco/scan/view_engine
+	$(MAKE) DESIGN=view_engine eco-floorplan eco-floorplan-faults
 	signoff run signoff/view_engine_eco.toml $(SIGNOFF_FLAGS)
 	$(MAKE) DESIGN=palani_bp eco
 	$(MAKE) DESIGN=palani_bp slvt scan-shift SLVT_DEF=build/eco/palani_bp/8_final.def \
 	  SCAN_NETLIST=build/eco/palani_bp/8_final.v SCAN_PARTITIONS=build/eco SCAN_BUILD=build/eco/scan/palani_bp
+	$(MAKE) DESIGN=palani_bp eco-floorplan eco-floorplan-faults
 	$(MAKE) DESIGN=palani_bp $(ECO_FLAT) flat-timing
 	signoff run signoff/palani_bp_eco.toml $(SIGNOFF_FLAGS)
 

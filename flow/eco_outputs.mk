@@ -34,8 +34,10 @@ eco-outputs-signoff:
 	$(MAKE) eco-outputs
 	$(MAKE) eco-outputs-check
 	$(MAKE) DESIGN=palani_bp slvt SLVT_DEF=$(OUTPUTS_ECO_BUILD)/8_final.def
+	$(MAKE) DESIGN=palani_bp eco-floorplan ECO_FLOORPLAN_DEF=$(OUTPUTS_ECO_BUILD)/8_final.def
 	$(MAKE) eco-outputs-equivalence
 	$(MAKE) eco-outputs-scan-shift
+	$(MAKE) DESIGN=palani_bp four-state-outputs
 	$(MAKE) eco-outputs-four-state
 	$(MAKE) eco-outputs-flat-timing
 	$(MAKE) eco-outputs-picture
@@ -88,12 +90,14 @@ $(BUILD)/8_final.odb: $(BUILD)/outputs.stamp
 endif
 
 # the functional ECO's own targets against the kit update's top and partition
-.PHONY: eco-outputs-check
+.PHONY: eco-outputs-check eco-outputs-check-stage
+eco-outputs-check:
+	$(MAKE) DESIGN=palani_bp $(OUTPUTS_ECO_FLAGS) eco-outputs-check-stage
 OUTPUTS_ECO_CHECK = python3 scripts/check_outputs_eco.py --start build/eco/palani_bp/8_final.def \
   --eco $(OUTPUTS_ECO_BUILD)/8_final.def --gds $(OUTPUTS_ECO_BUILD)/8_final.gds \
   --partition-gds $(ECO_ENGINE)/8_final.gds --summary $(OUTPUTS_ECO_BUILD)/reports/8_final.func.summary.txt \
   --settings flow/palani_bp.mk --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
-eco-outputs-check:
+eco-outputs-check-stage:
 	@mkdir -p $(OUTPUTS_ECO_BUILD)/reports
 	@$(OUTPUTS_ECO_CHECK) > $(OUTPUTS_ECO_BUILD)/reports/outputs.check.txt \
 	  || { cat $(OUTPUTS_ECO_BUILD)/reports/outputs.check.txt; exit 1; }
