@@ -173,11 +173,14 @@ build. ``scripts/handoff.py`` writes them and stops on a missing or empty view.
      - the partition after the kit update's ECO
      - ASAP7 with the kit update (``make kit``)
    * - ``updated/palani_bp``
-     - the top after the kit update's ECO, on the ECO'd partition
+     - the top after the kit update's ECO, on the ECO'd partition (release 1.0)
+     - ASAP7 with the kit update
+   * - ``outputs/palani_bp``
+     - the top after the functional ECO at its outputs, on the ECO'd partition (release 1.1)
      - ASAP7 with the kit update
 
-The chip is to take the ``updated`` sets; all four sets are signed off (clean run at
-813dff7). Each set holds:
+From release 1.1 the chip is to take ``outputs/palani_bp`` with ``updated/view_engine``. Each
+set holds:
 
 .. list-table::
    :header-rows: 1
@@ -270,6 +273,42 @@ macro, port, pin, partition or supply strap moved.
    * - SLVT share, ECO'd (limit 32%)
      - 6.3%
      - 10.5%
+
+Functional ECO at the outputs
+-----------------------------
+
+Release 1.1 changes two outputs of the top, by a functional ECO on the kit update's routed top
+(see the run record *Functional ECO at the outputs*). The partitions are not touched: their
+layout, netlist and views are those of ``updated/view_engine``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - release 1.0
+     - release 1.1
+   * - ``scan_out[20:0]``
+     - the last flop of each chain, in every mode
+     - the last flop of each chain while ``scan_en`` is 1, and 0 while it is 0
+   * - ``vox_last``
+     - low one ``clk_core`` edge after ``vox_valid`` in a core reset
+     - low from the same edge as ``vox_valid``
+
+In the routed top, an AND gate ahead of each ``scan_out`` port buffer takes ``scan_en`` from
+the nearest net of its buffer tree, and a NOR gate ahead of the ``vox_last`` port buffer takes
+the synchronized core reset from the net that gates ``vox_valid``. No cell, macro, partition,
+pin or supply strap moved, and no port was added. The views change as follows.
+
+* Liberty. In functional mode ``scan_out`` is now constant, so the timing views have no arc to
+  any ``scan_out`` pin. ``vox_last`` keeps its arc from ``clk_core``. Shift-mode timing of
+  ``scan_out`` is given by the shift SDC, as before.
+* LEF. Pins and outline are unchanged. A few obstruction rectangles differ, where the 55
+  rerouted nets now run.
+* GDS, DEF, netlist and SPEF hold the 23 new cells and their wiring. The SDC files are
+  unchanged.
+
+The chip needs nothing beyond taking the new set. Patterns and chain lengths are unchanged,
+since a gate is open throughout shift.
 
 Scan
 ----
