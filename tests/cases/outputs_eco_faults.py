@@ -11,8 +11,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent.parent
 CHECK = ROOT / "scripts" / "check_outputs_eco.py"
-PLATFORM = Path("/opt/orfs/flow/platforms/asap7")
-LEFS = [str(PLATFORM / "lef" / name) for name in (
+LEFS = [f"build/kit/asap7_update/lef/{name}" for name in (
     "asap7_tech_1x_201209.lef", "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
     "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram_256x64.lef", "fakeram_256x128.lef")]
 GATE_PREFIX = "eco_outputs_"
@@ -128,7 +127,7 @@ def write_def(source, target, component=None, pin=None):
 def lef_masters(paths):
     masters = set()
     for path in paths:
-        with open(path) as file:
+        with open(ROOT / path) as file:
             masters.update(line.split()[1] for line in file if line.startswith("MACRO "))
     return masters
 
@@ -361,7 +360,7 @@ def main():
     parser.add_argument("--frozen-partition-gds", default="build/view_engine/8_final.gds")
     parser.add_argument("--kit", default="build/kit/asap7_update")
     parser.add_argument("--patched-rtl", default="build/eco_outputs/src")
-    parser.add_argument("--lef", nargs="+", default=LEFS + ["build/view_engine/views/view_engine.lef"])
+    parser.add_argument("--lef", nargs="+", default=LEFS + ["build/eco/view_engine/views/view_engine.lef"])
     parser.add_argument("--work", default="build/eco_outputs_faults")
     parser.add_argument("--jobs", type=int, default=4, help="layout checks run side by side")
     parser.add_argument("--threads", type=int, default=4, help="threads of each simulation and proof")
