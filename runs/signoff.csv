@@ -39,6 +39,26 @@ palani_bp_eco,setup_slack_ns,0.042942
 palani_bp_eco,synth_cells,20342
 palani_bp_eco,timed_endpoints,30488
 palani_bp_eco,wire_length_um,433996
+palani_bp_outputs_eco,bench_cycles,35186
+palani_bp_outputs_eco,bench_cycles_per_voxel,2
+palani_bp_outputs_eco,bench_first_voxel_cycles,52
+palani_bp_outputs_eco,bench_steady_end_ns,32472.2
+palani_bp_outputs_eco,bench_steady_start_ns,9419.86
+palani_bp_outputs_eco,bench_updates_per_cycle,2
+palani_bp_outputs_eco,cell_area_um2,4444.48
+palani_bp_outputs_eco,core_area_um2,109472
+palani_bp_outputs_eco,die_area_um2,110918
+palani_bp_outputs_eco,excepted_endpoints,320
+palani_bp_outputs_eco,exceptions,14
+palani_bp_outputs_eco,hold_slack_ns,0.011953
+palani_bp_outputs_eco,max_delays_ns,0.9375
+palani_bp_outputs_eco,pass_efficiency,1
+palani_bp_outputs_eco,period_ns,0.9375
+palani_bp_outputs_eco,power_mw,237.521
+palani_bp_outputs_eco,setup_slack_ns,0.03852
+palani_bp_outputs_eco,synth_cells,20365
+palani_bp_outputs_eco,timed_endpoints,30467
+palani_bp_outputs_eco,wire_length_um,434056
 view_engine,bench_cycles,35186
 view_engine,bench_cycles_per_voxel,2
 view_engine,bench_first_voxel_cycles,52

@@ -19,31 +19,34 @@ versions).
 
 ## Status
 
-Both levels are signed off on the original kit, and both are signed off after
-the late kit update, which is taken by ECO on the frozen databases: a clean
-`make signoff` (build folder empty, eight threads) at commit 813dff7 gave
-SIGNOFF PASS for `view_engine`, `palani_bp`, `view_engine_eco` and
-`palani_bp_eco`, and every check of the project's own that it runs passed,
-in 2 h 3 min 41 s. The four-state run on the routed netlists, which it does
-not run, fails (see the open items).
-Release runs (`signoff run --release`) of the four configurations, in a clone
-beside the specification's lock on the clean run's build at 1ba1c77: SIGNOFF
-PASS for all four, with the lock and the record compared
-(`runs/signoff/release.txt`). Release 1.0 is commit aa63259 (`doc/releases.rst`).
+Release 1.0 (commit aa63259) is the design signed off at both levels on the
+original kit and after the late kit update, which is taken by ECO on the frozen
+databases: a clean `make signoff` at 813dff7 (2 h 3 min 41 s) and release runs
+(`signoff run --release`) at 1ba1c77 gave SIGNOFF PASS for `view_engine`,
+`palani_bp`, `view_engine_eco` and `palani_bp_eco`.
 
-The ECO'd top was the last item: the top routes and lays straps over the
-partitions through the gaps of the frozen partition abstract, and the
-partition's ECO had wired some of those gaps. The partition's ECO now takes the
-frozen top's shapes over its copies as routing obstructions (a top-down
-keep-out, commit 7310963); see the run record *Kit update ECO*.
+Release 1.1 adds a functional ECO at the top's outputs, made on the kit
+update's routed top: every `scan_out` bit is 0 while `scan_en` is 0, and
+`vox_last` is low from the same `clk_core` edge of a core reset as
+`vox_valid` (run record *Functional ECO at the outputs*). Its configuration is
+`palani_bp_outputs_eco`. In the working build it passed every check of a whole
+sign-off run but one planted fault whose copy lacked input files (since
+corrected), and every own check, the four-state run on the routed netlists
+included. The release runs of 1.1 and their clean run are listed in
+`doc/releases.rst` and `runs/README.rst`; until they are there, 1.1 is not
+signed off.
+
+Releases are named by commit (`doc/releases.rst`), since tags do not travel
+with the branch.
 
 The machine's `signoff` command is the project's sign-off; only its SIGNOFF
 PASS counts as signed off. `signoff/pending` is empty, and no item is waived.
 
 RTL freeze: the RTL is frozen at commit 9867681. From there on, an RTL change
 needs a reason from a report, a review or a failing test, written in its
-commit. None was needed for the closure or the kit update, so `eco/` holds no
-patch.
+commit. None was needed for the closure or the kit update. The functional ECO
+of release 1.1 is kept as the patch `eco/outputs.patch`, which make applies to
+a copy (`eco/README.rst`), so that the frozen RTL and 1.0 rebuild as they were.
 
 Open items and known weaknesses:
 
@@ -59,26 +62,19 @@ Open items and known weaknesses:
 - The top leaves out every cell that the kit update bans from its first
   synthesis, at a measured 6.3 um2 (0.2%) of cell area (specification,
   section on closure).
-- The four-state run on the routed netlists fails (listed miss, not part of
-  `make signoff`). `make DESIGN=palani_bp four-state-netlist
-  FOUR_STATE_NETLISTS="build/eco/palani_bp/8_final.v build/eco/view_engine/8_final.v"`
-  runs the power-up test of the bench on the ECO'd netlists of both levels
-  with the kit's cell models (working build at 1b645f1), and so does the
-  same run on the frozen ones:
-  6,511 errors in 6,513 cycles. 19 of the 21 `scan_out` bits stay unknown,
-  since each chain ends on a register without reset, where the RTL ties
-  `scan_out` low; and `vox_last` is unknown at the third core edge of the
-  reset, one edge after the bench's window, since the reset reaches the
-  output register through the two-stage synchronizer and the RTL run takes
-  the register's `vox_ready` branch on an unknown reset. With `scan_out` left
-  out of the check in a scratch copy of the bench, that one sample is the only
-  error. The bench was not changed. The RTL run passes (`make four-state`).
-- The partition's floorplan check, run by hand on the ECO'd layout
-  (`make DESIGN=view_engine check CHECK_DEF=build/eco/view_engine/8_final.def`,
-  working build at 2e4afcc), fails on utilization alone: 58.3% against the
-  start's 52% within 6, since the replacements of banned cells are wider. The
-  check holds the floorplan's start target and is not part of `make signoff`
-  for the ECO'd level; the specification plans near 70% at most after the ECO.
+- Release 1.0's routed netlists fail the four-state run from power-up
+  (`make DESIGN=palani_bp four-state-netlist
+  FOUR_STATE_NETLISTS="build/eco/palani_bp/8_final.v build/eco/view_engine/8_final.v"`,
+  6,511 errors in 6,513 cycles: 19 `scan_out` bits and one `vox_last` sample
+  unknown). This is what release 1.1 removes; its netlists pass the same run
+  (`make eco-outputs-four-state`), which `make signoff` now runs.
+- The floorplan checks now run on the ECO'd layouts of both levels in
+  `make signoff` (`make eco-floorplan`): the start's utilization is judged on
+  the frozen layout (partition 56.7%, target 52% within 6) and the ECO'd one
+  against the planned 70% at most (partition 58.3%); see
+  `runs/floorplan_eco.rst`.
+- `vox_data` has no reset and may be unknown while `vox_valid` is low. The
+  four-state check covers the control outputs, as in 1.0.
 - The partition's own whole sign-off run did not report the M4 spacing
   error that the top's run found inside the partition's mirrored copies
   (design review C8). The fix removed the cause in all four copies; no
@@ -87,34 +83,36 @@ Open items and known weaknesses:
 
 ## Targets and results
 
-Figures of both the original and the ECO'd design come from the clean run at
+The 1.1 column is the top after the functional ECO, from the working build with
+the sources of e842259 (run record *Functional ECO at the outputs*); the clean
+run of 1.1 is recorded in `runs/README.rst`. Figures of both the original and the ECO'd design come from the clean run at
 813dff7 (the original design's figures repeat those of the clean runs at f9ffd63 and
 09bf894), unless the source says otherwise. Sign-off figures are from whole `signoff run` executions. Slack is
 the worst over every mode and corner that sign-off times; the flow's own
 reports add a raised-capacitance SS corner (ss_cap).
 
-| target | limit or goal | view_engine | view_engine, ECO | palani_bp | palani_bp, ECO | source |
-|---|---|---|---|---|---|---|
-| clock `clk_core` 0.9375 ns (1.0667 GHz): sign-off setup / hold | no negative slack | +73.1 / +9.8 ps | +31.2 / +10.1 ps | +45.0 / +10.5 ps | +42.9 / +12.0 ps | whole sign-off runs |
-| flow report at SS / ss_cap / FF hold | no negative slack | +64.9 / +58.2 / +10.2 ps | +20.9 / +11.3 / +10.8 ps | +18.1 / +16.1 / +12.0 ps | +16.7 / +17.0 / +12.2 ps | `make report STAGE=8_final` |
-| flat timing across both levels, func: setup SS / hold FF | no negative slack | | | +9.2 / +10.2 ps (shift: +751.7 / +10.2 ps) | +6.2 / +10.8 ps (shift: +748.6 / +10.8 ps) | `make DESIGN=palani_bp flat-timing` |
-| static drop, VDD / VSS | 2.5% a rail: 0.5% partition, 2.0% top | 0.33% / 0.24% | 0.33% / 0.24% | 1.61% / 1.16% | 1.64% / 1.19% | sign-off ir |
-| SLVT share of standard cells | at most 32% at each level (design margin 25%) | 6.0% | 6.3% | 10.5% | 10.5% | `make slvt` |
-| banned cells of the kit update | 0 after the ECO | 9,677 | 0 | 0 | 0 | `make report`, ECO check |
-| instances resized or added by the ECO, apart from replacements | at most 4% | | 165 of 32,117 (0.51%) | | 2 of 28,501 (0.01%) | ECO check (`make eco`) |
-| cells at synthesis | planned 26,000 / 14,000 (first estimate; 20,400 at the first synthesis) | 26,473 | same netlist | 20,342 | same netlist | sign-off figures |
-| cells over all levels at synthesis | about 118,000 | | | 126,234 (20,342 + 4 x 26,473) | | sign-off figures |
-| standard cells placed and routed | | 32,109 | 33,840, with 1,731 added beside replacements | 28,491 | 28,491 | flow reports |
-| hold delay cells | aim under 1,500 at the top | 1,916 | | 2,197 (pending aim) | | `scripts/hold_cells.tcl` |
-| voxel-view updates a cycle | at least 1.267 | | | 2.0 | | bench workload run, sign-off figures |
-| pass efficiency | at least 0.95 | | | 1.0 | | sign-off figures |
-| engine latency | at most 34 cycles | 30 | | | | `bp_pkg` |
-| die | outline frozen at RTL freeze | 97.254 x 135.270 um (13,156 um2, goal at most 13,156) | same | 379.674 x 292.140 um (110,919 um2, goal at most 110,919) | same | sign-off goals |
-| core utilization | 52% at the start | 53.8% placed, 56.7% final (cells, taps, SRAMs) | | 57.3% with the macros | | floorplan checks, flow reports |
-| channels between partitions | at most 12 um | | | 11.88 to 11.97 um | same | `make DESIGN=palani_bp check` |
-| power on the workload (TT) | | 47.7 mW | 48.6 mW | 233.9 mW | 237.5 mW | sign-off power |
-| port registers: clock latency / skew at SS | | | | 486 to 529 ps / at most 40.0 ps (voxel_in) | | `make DESIGN=palani_bp port-clocks` |
-| scan chains, shift simulation | 4 / 21 | 4 chains of 1,142 to 1,143 | pass | 21 chains (5 of the top, 16 in partitions) | pass | `make scan-shift` |
+| target | limit or goal | view_engine | view_engine, ECO | palani_bp | palani_bp, ECO | 1.1: palani_bp, outputs ECO | source |
+|---|---|---|---|---|---|---|---|
+| clock `clk_core` 0.9375 ns (1.0667 GHz): sign-off setup / hold | no negative slack | +73.1 / +9.8 ps | +31.2 / +10.1 ps | +45.0 / +10.5 ps | +42.9 / +12.0 ps | +38.5 / +12.0 ps | whole sign-off runs |
+| flow report at SS / ss_cap / FF hold | no negative slack | +64.9 / +58.2 / +10.2 ps | +20.9 / +11.3 / +10.8 ps | +18.1 / +16.1 / +12.0 ps | +16.7 / +17.0 / +12.2 ps | +50.2 / +34.4 / +12.2 ps | `make report STAGE=8_final` |
+| flat timing across both levels, func: setup SS / hold FF | no negative slack | | | +9.2 / +10.2 ps (shift: +751.7 / +10.2 ps) | +6.2 / +10.8 ps (shift: +748.6 / +10.8 ps) | +20.9 / +10.8 ps (shift: +748.6 / +10.8 ps) | `make DESIGN=palani_bp flat-timing` |
+| static drop, VDD / VSS | 2.5% a rail: 0.5% partition, 2.0% top | 0.33% / 0.24% | 0.33% / 0.24% | 1.61% / 1.16% | 1.64% / 1.19% | 1.64% / 1.19% | sign-off ir |
+| SLVT share of standard cells | at most 32% at each level (design margin 25%) | 6.0% | 6.3% | 10.5% | 10.5% | 10.5% | `make slvt` |
+| banned cells of the kit update | 0 after the ECO | 9,677 | 0 | 0 | 0 | 0 | `make report`, ECO check |
+| instances resized or added by the ECO, apart from replacements | at most 4% | | 165 of 32,117 (0.51%) | | 2 of 28,501 (0.01%) | 23 added, 0 resized, moved or removed (basis: 209 instances on the 55 changed nets) | ECO check (`make eco`) |
+| cells at synthesis | planned 26,000 / 14,000 (first estimate; 20,400 at the first synthesis) | 26,473 | same netlist | 20,342 | same netlist | 20,365 (the kit update's with the 23 gates) | sign-off figures |
+| cells over all levels at synthesis | about 118,000 | | | 126,234 (20,342 + 4 x 26,473) | |  | sign-off figures |
+| standard cells placed and routed | | 32,109 | 33,840, with 1,731 added beside replacements | 28,491 | 28,491 | 28,514 | flow reports |
+| hold delay cells | aim under 1,500 at the top | 1,916 | | 2,197 (pending aim) | | 2,197 | `scripts/hold_cells.tcl` |
+| voxel-view updates a cycle | at least 1.267 | | | 2.0 | | 2.0 | bench workload run, sign-off figures |
+| pass efficiency | at least 0.95 | | | 1.0 | | 1.0 | sign-off figures |
+| engine latency | at most 34 cycles | 30 | | | |  | `bp_pkg` |
+| die | outline frozen at RTL freeze | 97.254 x 135.270 um (13,156 um2, goal at most 13,156) | same | 379.674 x 292.140 um (110,919 um2, goal at most 110,919) | same | same | sign-off goals |
+| core utilization | 52% at the start | 53.8% placed, 56.7% final (cells, taps, SRAMs) | | 57.3% with the macros | |  | floorplan checks, flow reports |
+| channels between partitions | at most 12 um | | | 11.88 to 11.97 um | same | same | `make DESIGN=palani_bp check` |
+| power on the workload (TT) | | 47.7 mW | 48.6 mW | 233.9 mW | 237.5 mW | 237.5 mW | sign-off power |
+| port registers: clock latency / skew at SS | | | | 486 to 529 ps / at most 40.0 ps (voxel_in) | |  | `make DESIGN=palani_bp port-clocks` |
+| scan chains, shift simulation | 4 / 21 | 4 chains of 1,142 to 1,143 | pass | 21 chains (5 of the top, 16 in partitions) | pass | pass, 21 chains through the gates | `make scan-shift` |
 
 ## Building
 
@@ -126,16 +124,18 @@ target, and a stage runs again only when the content of its inputs changes.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design descriptions, bench, coverage and mutants; both levels through placement with the floorplan checks, equivalence and early sign-off |
+| `make ci` | the test command: lock, design descriptions, bench, coverage and mutants of the patched RTL (release 1.1) and its four-state run, lock, descriptions and bench of the frozen RTL; both levels through placement with the floorplan checks, equivalence and early sign-off |
 | `make DESIGN=view_engine gds views` | the partition from RTL to GDS and its timing views for the top |
 | `make DESIGN=palani_bp gds` | the top from RTL to GDS, on the partition's views |
 | `make DESIGN=palani_bp report STAGE=8_final` | slack, area, SLVT share, banned cells and drop estimate of a stage |
 | `make DESIGN=palani_bp flat-timing` | timing across the hierarchy with the partitions' own netlists and parasitics |
 | `make DESIGN=palani_bp four-state` | four-state run from power-up, in which no control output may stay unknown after reset |
-| `make DESIGN=palani_bp four-state-netlist` | the same run on the routed netlists of both levels (a listed miss, see above) |
+| `make DESIGN=palani_bp four-state-netlist` | the same run on the routed netlists of both levels (1.0's fail, see above) |
+| `make eco-outputs` | the functional ECO at the top's outputs on the kit update's top, in `build/eco_outputs/palani_bp` |
+| `make eco-outputs-signoff` | that ECO with its target check, floorplan check, equivalence, scan shift, four-state runs, flat timing and a whole sign-off run |
 | `make DESIGN=view_engine scan-shift` | a shift through every scan chain of the final netlist |
 | `scripts/run_bench.sh` | the eleven testbench runs on the RTL |
-| `make signoff` | both levels from RTL to GDS with every own check and a recorded whole sign-off run each, then the kit update by ECO at both levels with the same, then `make handoff` |
+| `make signoff` | both levels from RTL to GDS with every own check and a recorded whole sign-off run each, then the kit update by ECO at both levels with the same, then the functional ECO at the outputs with the same, then `make handoff` |
 | `make kit` | the kit update applied to a copy of the installed platform in `build/kit/` |
 | `make DESIGN=view_engine eco` | the ECO of a level on its frozen database, on the updated kit, ending with the ECO's target check |
 | `make handoff` | the hand-off views of both levels on both kits in `build/handoff/` (see `doc/integration.rst`) |
