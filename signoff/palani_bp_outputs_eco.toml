@@ -264,18 +264,18 @@ name = "outputs_equivalence_frozen_rtl"
 build = "cp rtl/vox_egress.sv build/eco_outputs/src/rtl/vox_egress.sv"
 command = "make -o build/eco_outputs/palani_bp/8_final.v DESIGN=palani_bp OUTPUTS_ECO=1 PLATFORM_DIR=build/kit/asap7_update BUILD=build/eco_outputs/palani_bp ENGINE_VIEWS=build/eco/view_engine/views MACRO_GDS=build/eco/view_engine/8_final.gds build/eco_outputs/palani_bp/outputs_equivalence/pass"
 says = "failed: see build/eco_outputs/palani_bp/logs/equivalence.log"
-needs = ["build/eco_outputs/palani_bp/8_final.v", "build/eco_outputs/src", "build/palani_bp/1_synth_stages", "build/kit/asap7_update", "build/eco/view_engine/views"]
+needs = ["build/eco_outputs/palani_bp/8_final.v", "build/eco_outputs/src/rtl/vox_egress.sv", "build/palani_bp/1_synth_stages/*", "build/kit/asap7_update/lib/NLDM/*", "build/eco/view_engine/views/*"]
 
 [[fault]]
 name = "outputs_start_cell_moved"
 build = "python3 tests/cases/outputs_eco_faults.py --write moved_cell build/eco_outputs/palani_bp/8_final.def"
-command = "make DESIGN=palani_bp eco-outputs-check"
+command = "make eco-outputs-check"
 says = "cells, macros or partitions of the start moved or turned"
-needs = ["build/eco/palani_bp/8_final.def", "build/eco_outputs/palani_bp/8_final.def", "build/eco_outputs/palani_bp/8_final.gds", "build/eco_outputs/palani_bp/reports/8_final.func.summary.txt", "build/eco/view_engine/8_final.gds", "build/view_engine/views/view_engine.lef"]
+needs = ["build/eco/palani_bp/8_final.def", "build/eco_outputs/palani_bp/8_final.def", "build/eco_outputs/palani_bp/8_final.gds", "build/eco_outputs/palani_bp/reports/8_final.func.summary.txt", "build/eco/view_engine/8_final.gds", "build/eco/view_engine/views/view_engine.lef"]
 
 [[fault]]
 name = "outputs_frozen_partition_gds"
 build = "cp build/view_engine/8_final.gds build/eco/view_engine/8_final.gds"
-command = "make DESIGN=palani_bp eco-outputs-check"
+command = "make eco-outputs-check"
 says = "differs from the kit update's"
-needs = ["build/eco/palani_bp/8_final.def", "build/eco_outputs/palani_bp/8_final.def", "build/eco_outputs/palani_bp/8_final.gds", "build/eco_outputs/palani_bp/reports/8_final.func.summary.txt", "build/eco/view_engine/8_final.gds", "build/view_engine/8_final.gds", "build/view_engine/views/view_engine.lef"]
+needs = ["build/eco/palani_bp/8_final.def", "build/eco_outputs/palani_bp/8_final.def", "build/eco_outputs/palani_bp/8_final.gds", "build/eco_outputs/palani_bp/reports/8_final.func.summary.txt", "build/eco/view_engine/8_final.gds", "build/view_engine/8_final.gds", "build/eco/view_engine/views/view_engine.lef"]
