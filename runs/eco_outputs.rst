@@ -120,6 +120,145 @@ The four-state runs use the 1.0 bench's check unchanged. The patched bench adds 
 ``last_beat_reset`` and a port check that ``vox_last`` is low in a core reset; both fail on the
 1.0 RTL (``tb/README.rst``).
 
+Planted faults
+--------------
+
+``tests/cases/outputs_eco_faults.py`` writes damaged copies of the changed top, or of the
+inputs it is held to, and runs the ECO's own checks on them. A case passes only when its check
+refuses the copy with its own message, and each clean copy must pass. For a moved, resized or
+removed cell and a moved partition the check must also list the instance, because a moved cell
+and a moved partition give the same line. The run at 6618946 used the working build of the
+changed top described above (DEF sha256 7c3a0e71...), with four target checks side by side and
+then the simulations and proofs one at a time on four threads. It took 12 min 43 s, and all 18
+cases passed::
+
+  python3 tests/cases/outputs_eco_faults.py --work build/h3/faults
+
+.. list-table:: cases, with the line that refused each
+   :header-rows: 1
+
+   * - case
+     - damage
+     - check
+     - result
+   * - ``clean``
+     - none
+     - target check
+     - ``PASS every target of the functional ECO``
+   * - ``moved_cell``
+     - ``_21607_`` (INVx2, on no changed net) 0.216 um east
+     - target check
+     - ``FAIL 1 cells, macros or partitions of the start moved or turned``
+   * - ``resized_cell``
+     - ``_21608_`` from RVT to LVT, on no changed net
+     - target check
+     - ``FAIL 1 cells added or resized off the changed nets``
+   * - ``removed_cell``
+     - ``_21609_`` taken out
+     - target check
+     - ``FAIL 1 cells of the start removed``
+   * - ``moved_port``
+     - ``vox_last`` 0.144 um north
+     - target check
+     - ``FAIL 1 ports moved, added or removed``
+   * - ``moved_partition``
+     - ``u_engine_1`` 1.08 um east
+     - target check
+     - ``FAIL 1 cells, macros or partitions of the start moved or turned``
+   * - ``banned_cell``
+     - the ``vox_last`` gate as NOR2xp33
+     - target check
+     - ``FAIL 1 banned cells``
+   * - ``frozen_partition_gds``
+     - ``--partition-gds build/view_engine/8_final.gds``
+     - target check
+     - ``FAIL the layout of view_engine in the top differs from the kit update's``
+   * - ``drop_over_share``
+     - summary with a VDD drop of 2.31%
+     - target check
+     - ``FAIL static drop VDD 2.31% over the top's share of 2%``
+   * - ``no_gates``
+     - the kit update's top given as the changed one
+     - target check
+     - ``FAIL the ECO added no cells of its own``
+   * - ``drop_missing``
+     - summary without its drop lines
+     - target check
+     - exit 2, ``functional ECO check cannot run: ... no static drop of VDD and VSS``
+   * - ``clean_shift``
+     - none
+     - scan shift
+     - ``SCAN SHIFT PASS palani_bp: 21 chains, 25112 flops``
+   * - ``enable_tied``
+     - enable of the ``scan_out[0]`` gate tied to 1
+     - scan shift
+     - ``chain 0: passes through AND2x2_ASAP7_75t_R eco_outputs_scan_out_0, which scan_en alone
+       does not open``
+   * - ``enable_swapped``
+     - enable of the ``scan_out[5]`` gate on the core reset net of the ``vox_last`` gate
+     - scan shift
+     - the same line for chain 5 and ``eco_outputs_scan_out_5``
+   * - ``clean_four_state``
+     - none
+     - four-state, routed netlists
+     - pass, 6,513 cycles
+   * - ``last_bypassed``
+     - port buffer of ``vox_last`` fed from the net ahead of the gate's inverter
+     - four-state, routed netlists
+     - at 2.3 ns, while the core reset holds the port: ``load_ready 0 vox_valid 0 vox_last x``
+   * - ``clean_equivalence``
+     - none, patched RTL
+     - equivalence
+     - proved equal
+   * - ``frozen_rtl``
+     - none, frozen ``vox_egress.sv`` (``ECO_RTL_DIR=.``)
+     - equivalence
+     - failed, undecided when its search budget ran out after 626 s
+
+A gate held open still shifts, since ``scan_en`` is high in shift. The scan shift script
+refuses it by its trace, which stops at a gate that ``scan_en`` alone does not open, and the
+simulated length of 1,639 then differs from the traced length of 0. The frozen RTL is refused
+only because the proof ends without an answer. Its diagnosis lists ``vox_last`` among the
+points that differ, but it gives no counterexample.
+
+The proposed ``[[fault]]`` entries of ``signoff/palani_bp_outputs_eco.toml`` passed at a8f20b9::
+
+  signoff run signoff/palani_bp_outputs_eco.toml --only faults -j 4 --out build/h3/signoff_faults
+  PASS  faults       5 of 5 items passed, 665 s
+
+.. list-table:: sign-off faults
+   :header-rows: 1
+
+   * - fault
+     - command
+     - says
+   * - ``outputs_last_gate_bypassed``
+     - ``make eco-outputs-four-state``
+     - ``vox_last x``
+   * - ``outputs_scan_gate_held_open``
+     - ``make eco-outputs-scan-shift``
+     - ``which scan_en alone does not open``
+   * - ``outputs_equivalence_frozen_rtl``
+     - the equivalence target with the netlist taken as made
+     - ``failed: see build/eco_outputs/palani_bp/logs/equivalence.log``
+   * - ``outputs_start_cell_moved``
+     - ``make eco-outputs-check``
+     - ``cells, macros or partitions of the start moved or turned``
+   * - ``outputs_frozen_partition_gds``
+     - ``make eco-outputs-check``
+     - ``differs from the kit update's``
+
+The first run of these entries, at 2de113e, passed 4 of 5. The equivalence fault's clean copy
+lacked the synthesis stage files, because the sign-off copy leaves out built files over 1 MB
+that are named only by their folder in ``needs``. Without them the proof of the clean netlist
+was undecided after 900 s. The entry now names those files, the libraries and the partition
+views by pattern, and a run of that fault alone then passed in 645 s.
+
+Not planted: an SLVT share over 32%, which would take about 6,200 more SLVT cells and so
+trips the resize rule first, and a gate bypassed in the DEF, since the target check reads
+placement and not function. The target check also accepts a net rewired away from the gates,
+because such a net only adds to the instances that repair may touch. No case tries that.
+
 Not checked
 -----------
 
