@@ -132,7 +132,7 @@ changed top described above (DEF sha256 7c3a0e71...), with four target checks si
 then the simulations and proofs one at a time on four threads. It took 12 min 43 s, and all 18
 cases passed::
 
-  python3 tests/cases/outputs_eco_faults.py --work build/h3/faults
+  python3 tests/cases/outputs_eco_faults.py --work build/outputs_faults
 
 .. list-table:: cases, with the line that refused each
    :header-rows: 1
@@ -223,7 +223,7 @@ points that differ, but it gives no counterexample.
 
 The proposed ``[[fault]]`` entries of ``signoff/palani_bp_outputs_eco.toml`` passed at a8f20b9::
 
-  signoff run signoff/palani_bp_outputs_eco.toml --only faults -j 4 --out build/h3/signoff_faults
+  signoff run signoff/palani_bp_outputs_eco.toml --only faults -j 4 --out build/outputs_signoff_faults
   PASS  faults       5 of 5 items passed, 665 s
 
 .. list-table:: sign-off faults
@@ -264,5 +264,10 @@ Not checked
 
 * The new bench run was not simulated on the routed netlists; the netlists ran the power-up
   test only.
+* Equivalence of the ECO'd netlist against the frozen RTL (``make eco-outputs-equivalence
+  ECO_RTL_DIR=.``, working build at 3792e5d) ended INCONCLUSIVE after 646 s (no relation
+  between the registers found), not with a counterexample. The planted fault that uses it is
+  caught by that failure, so it shows the proof does not pass on the wrong RTL, but not that a
+  difference is found.
 * ``vox_data`` has no reset and may be unknown while ``vox_valid`` is low, as in 1.0; the
   bench's check covers the control outputs.

@@ -39,7 +39,7 @@ Results
 -------
 
 Runs at commit b773c2a in the working build, with the report written to
-``build/h2`` (``ECO_FLOORPLAN_REPORT=build/h2/DESIGN/eco_floorplan.txt``).
+``build/floorplan`` (``ECO_FLOORPLAN_REPORT=build/floorplan/DESIGN/eco_floorplan.txt``).
 The partition's check takes 8 s and the top's 72 s, one thread each.
 
 .. list-table::
@@ -87,7 +87,7 @@ Planted faults
 
 ``make DESIGN=view_engine eco-floorplan-faults`` and the same for ``palani_bp``
 (``tests/cases/eco_floorplan_faults.py``, commit 36165af,
-``ECO_FLOORPLAN_FAULTS=build/h2/faults/DESIGN``) damage copies of the real
+``ECO_FLOORPLAN_FAULTS=build/floorplan_faults/DESIGN``) damage copies of the real
 ECO'd layouts, or of the frozen one for the start's utilization, and run the ECO
 mode on each. The partition passed 7 of 7 cases and the top 6 of 6, the
 undamaged layout passing and every damaged one refused with the line below.
