@@ -441,7 +441,7 @@ def main():
     print(f"core {width:.3f} x {height:.3f} um, aspect {height / width:.3f}, "
           f"the target is {args.aspect_ratio:g} within {args.aspect_tolerance:g}")
     if not args.eco:
-        print(f"utilization {utilization:.1f}%, the target is {args.utilization}% within {args.utilization_tolerance}")
+        print(f"utilization {utilization:.1f}%, the target is {args.utilization:g}% within {args.utilization_tolerance:g}")
     print(f"macros: {placed_macros} placed R0 or MY in the core, each with {args.channel:g} um free in front of its pins")
     print(f"scan: {chained} of {flops} scan flops on {args.chains} chains, every one must be on exactly one")
 
