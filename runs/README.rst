@@ -128,9 +128,11 @@ ps; the original design from f9ffd63, which 09bf894 and 813dff7 repeat, and the 
      - pass (utilization 56.7% final)
      - fails on utilization alone: 58.3% against the start's 52% within 6
        (the specification plans near 70% at most after the ECO); run by hand
-       in the working build, not part of ``make signoff``
+       in the working build, not part of ``make signoff`` at 813dff7. The ECO mode
+       since b773c2a judges the start on the frozen layout and 58.3% against the 70%
+       plan, and passes (``runs/floorplan_eco.rst``)
      - pass, 16 of 16 planted cases fail
-     - pass, run by hand in the working build
+     - pass, run by hand in the working build; the ECO mode passes too
    * - four-state run from power-up (RTL)
      -
      -
@@ -144,6 +146,38 @@ ps; the original design from f9ffd63, which 09bf894 and 813dff7 repeat, and the 
      - fails, a listed miss: 6,511 errors in 6,513 cycles, from 19 unknown ``scan_out`` bits
        (chain ends without reset) and one sample of ``vox_last`` unknown in the reset (see the
        README)
+
+The top after the functional ECO at its outputs (release 1.1, configuration
+``palani_bp_outputs_eco``), from the working build with the sources of e842259 (run record
+*Functional ECO at the outputs*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - palani_bp, ECO
+     - palani_bp, outputs ECO
+   * - flow, final: setup SS / ss_cap, hold FF
+     - +16.7 / +17.0, +12.2
+     - +50.2 / +34.4, +12.2
+   * - sign-off: setup, hold
+     - +42.9, +12.0
+     - +38.5, +12.0
+   * - flat timing, func and shift: setup SS, hold FF
+     - +6.2, +10.8 and +748.6, +10.8
+     - +20.9, +10.8 and +748.6, +10.8
+   * - static drop VDD, VSS (sign-off); power (TT)
+     - 1.64%, 1.19%; 237.5 mW
+     - 1.64%, 1.19%; 237.5 mW
+   * - cells added, removed, moved, resized; nets rerouted (sign-off frozen check)
+     -
+     - 23, 0, 0, 0; 82 (55 whose connections changed)
+   * - four-state run on the routed netlists
+     - 6,511 errors in 6,513 cycles
+     - pass
+   * - scan shift, equivalence with the RTL
+     - 21 chains pass; equivalent to the frozen RTL
+     - 21 chains pass through the gates; equivalent to the patched RTL
 
 The top's port registers, at SS (``make DESIGN=palani_bp port-clocks``, f9ffd63): clock latency
 485.6 to 529.0 ps, skew 0.5 to 40.0 ps by group (load_in 11.5, load_out 4.5, voxel_in 40.0,
@@ -317,3 +351,7 @@ Records
      - the kit update applied by script to a copy of the platform
    * - ``eco.rst``
      - the kit update's ECO at both levels
+   * - ``floorplan_eco.rst``
+     - the floorplan checks on the ECO'd layouts of both levels
+   * - ``eco_outputs.rst``
+     - the functional ECO at the top's outputs (release 1.1), its checks and planted faults
