@@ -26,20 +26,23 @@ specification's lock and the recorded figures compared.
        and ``palani_bp_eco``, each from ``signoff run --release`` at 1ba1c77
        on the clean run's build
      - ``make signoff`` at 813dff7 on an empty build, 2 h 3 min 41 s
-   * - 1.1 (in preparation)
-     - not yet given
+   * - 1.1
+     - ``81ba8e6``, with its run records in the commits after it
      - A functional ECO at the top's outputs, on the kit update's routed top.
        Every ``scan_out`` bit is 0 while ``scan_en`` is 0, and ``vox_last`` is
        low from the same ``clk_core`` edge of a core reset as ``vox_valid``.
        It adds the configuration ``palani_bp_outputs_eco``.
-     - to be filled in for ``view_engine``, ``palani_bp``,
-       ``view_engine_eco``, ``palani_bp_eco`` and ``palani_bp_outputs_eco``
-     - not run
+     - SIGNOFF PASS for ``view_engine``, ``palani_bp``, ``view_engine_eco``,
+       ``palani_bp_eco`` and ``palani_bp_outputs_eco``, each from a release run
+       (``--release``) inside the clean run
+     - ``make signoff SIGNOFF_FLAGS=--release`` at 81ba8e6 on an empty build,
+       beside the lock, 3 h 0 min 35 s
 
 Between 813dff7 and 1ba1c77 only run records and the four-state run on the
 routed netlists changed, which ``make signoff`` does not run. The commits up to
 release 1.0 (aa63259) change only the README, the integration notes and run
-records. The lines of each release run are kept in
+records. For 1.1 the clean run's own sign-off runs were the release runs, so the build
+that was judged is the one the clean run made. The lines of each release run are kept in
 ``runs/signoff/release.txt``, and the figures of the clean run in
 ``runs/README.rst``, section "Clean runs".
 

@@ -52,6 +52,21 @@ the same, then the hand-off views.
        wiring over its copies (keep-out, commit 7310963). The lock was not compared in this
        clone; the release runs in a clone beside it compared it (``signoff/release.txt``)
 
+.. list-table:: release 1.1
+   :header-rows: 1
+
+   * - commit
+     - wall time
+     - result
+   * - 81ba8e6
+     - 3 h 0 min 35 s
+     - ``make signoff SIGNOFF_FLAGS=--release`` in a clone beside the specification's lock, so
+       that every sign-off run was a release run: SIGNOFF PASS for ``view_engine``,
+       ``palani_bp``, ``view_engine_eco``, ``palani_bp_eco`` and ``palani_bp_outputs_eco``, with
+       the lock and the record compared, every own check of ``make signoff`` passing (the
+       floorplan checks of the ECO'd layouts and the four-state runs included), and
+       ``make handoff`` after them (``signoff/release.txt``)
+
 Figures of the clean runs (flow reports, the project's scripts and whole sign-off runs; slack in
 ps; the original design from f9ffd63, which 09bf894 and 813dff7 repeat, and the ECO from
 813dff7):

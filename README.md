@@ -25,16 +25,16 @@ databases: a clean `make signoff` at 813dff7 (2 h 3 min 41 s) and release runs
 (`signoff run --release`) at 1ba1c77 gave SIGNOFF PASS for `view_engine`,
 `palani_bp`, `view_engine_eco` and `palani_bp_eco`.
 
-Release 1.1 adds a functional ECO at the top's outputs, made on the kit
-update's routed top: every `scan_out` bit is 0 while `scan_en` is 0, and
-`vox_last` is low from the same `clk_core` edge of a core reset as
+Release 1.1 (commit 81ba8e6) adds a functional ECO at the top's outputs, made
+on the kit update's routed top: every `scan_out` bit is 0 while `scan_en` is
+0, and `vox_last` is low from the same `clk_core` edge of a core reset as
 `vox_valid` (run record *Functional ECO at the outputs*). Its configuration is
-`palani_bp_outputs_eco`. In the working build it passed every check of a whole
-sign-off run but one planted fault whose copy lacked input files (since
-corrected), and every own check, the four-state run on the routed netlists
-included. The release runs of 1.1 and their clean run are listed in
-`doc/releases.rst` and `runs/README.rst`; until they are there, 1.1 is not
-signed off.
+`palani_bp_outputs_eco`. A clean `make signoff SIGNOFF_FLAGS=--release` at
+81ba8e6, in a clone beside the specification's lock with an empty build
+folder, rebuilt both kits' designs and the functional ECO and gave SIGNOFF
+PASS for all five configurations as release runs, with every own check
+passing, the four-state run on the routed netlists included, in 3 h 0 min 35 s
+(`runs/signoff/release.txt`). `signoff/pending` is empty.
 
 Releases are named by commit (`doc/releases.rst`), since tags do not travel
 with the branch.
