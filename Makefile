@@ -2,6 +2,9 @@ DESIGN ?= view_engine
 FLOW_SCRIPTS := flow/common
 
 include flow/$(DESIGN).mk
+ifeq ($(LP),1)
+include flow/lp/$(DESIGN).mk
+endif
 include tools/tools.mk
 include tools/layout.mk
 
@@ -38,7 +41,7 @@ define content_stamp
 endef
 
 # a design's own scripts may source the common ones, and a new macro view reruns the layout
-STAGE_SCRIPTS := $(FLOW_SCRIPTS)/setup.tcl flow/common/setup.tcl flow/$(DESIGN).mk \
+STAGE_SCRIPTS := $(FLOW_SCRIPTS)/setup.tcl flow/common/setup.tcl flow/$(DESIGN).mk $(LP_SETTINGS) \
   $(MACRO_LEFS) $(MACRO_LIBS) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) $(MACRO_LIBS_TT)
 SCRIPT_2_floorplan := floorplan.tcl
 SCRIPT_3_pdn := pdn.tcl
@@ -235,6 +238,9 @@ include flow/eco.mk
 include flow/eco_rtl.mk
 include flow/eco_outputs.mk
 include flow/eco_floorplan.mk
+
+# release 1.2
+include flow/lp.mk
 
 # hand-off views of both levels on both kits, each set in build/handoff/KIT/DESIGN with a
 # manifest: GDS, DEF, LEF, netlist, Liberty at SS, TT and FF, SPEF and the SDC of each mode.

@@ -411,16 +411,22 @@ def main():
     parser.add_argument("--frozen", help="DEF of the frozen layout that the ECO started from")
     parser.add_argument("--frozen-lef", nargs="+", help="LEF files of the frozen layout, if not those of --lef")
     parser.add_argument("--eco-utilization", type=float, default=70.0, help="planned utilization after the ECO, at most")
+    parser.add_argument("--compare", action="store_true",
+                        help="the layout is a new implementation on the floorplan of --frozen, which it must keep")
+    parser.add_argument("--final", action="store_true",
+                        help="with --compare, a finished layout, held to --eco-utilization rather than the start's target")
     parser.add_argument("--list", type=int, default=5, help="names shown for each finding")
     args = parser.parse_args()
-    if args.eco != bool(args.frozen):
-        parser.error("--eco and --frozen go together")
+    if (args.eco or args.compare) != bool(args.frozen) or (args.eco and args.compare):
+        parser.error("--frozen goes with one of --eco and --compare")
+    if args.final and not args.compare:
+        parser.error("--final goes with --compare")
 
     try:
         settings = read_settings(args.settings)
         layers, macros, sites = read_lefs(args.lef)
         design = read_def(args.def_file)
-        if args.eco:
+        if args.frozen:
             frozen_macros = read_lefs(args.frozen_lef)[1] if args.frozen_lef else macros
             frozen = read_def(args.frozen)
     except (OSError, InputError, ValueError, KeyError, AttributeError, IndexError) as error:
@@ -430,7 +436,7 @@ def main():
 
     check_settings(check, settings, args, layers)
     core, utilization = check_outline(check, design, macros, sites, args)
-    if not args.eco:
+    if not args.eco and not args.final:
         check_start_utilization(check, utilization, args)
     placed_macros = check_macros(check, design, macros, core, args)
     check_pins(check, design, settings, layers, args)
@@ -440,7 +446,7 @@ def main():
     width, height = (core[2] - core[0]) / units, (core[3] - core[1]) / units
     print(f"core {width:.3f} x {height:.3f} um, aspect {height / width:.3f}, "
           f"the target is {args.aspect_ratio:g} within {args.aspect_tolerance:g}")
-    if not args.eco:
+    if not args.eco and not args.final:
         print(f"utilization {utilization:.1f}%, the target is {args.utilization:g}% within {args.utilization_tolerance:g}")
     print(f"macros: {placed_macros} placed R0 or MY in the core, each with {args.channel:g} um free in front of its pins")
     print(f"scan: {chained} of {flops} scan flops on {args.chains} chains, every one must be on exactly one")
@@ -456,11 +462,21 @@ def main():
         check.expect(utilization <= args.eco_utilization,
                      f"utilization after the ECO {utilization:.1f}%, over the plan of at most {args.eco_utilization:g}%")
         compare_with_frozen(check, design, frozen, macros, frozen_macros, sites, args)
+
+    # a new implementation keeps the floorplan of the layout it replaces, and its finished
+    # layout leaves the same room as the ECO's plan
+    if args.compare:
+        if args.final:
+            print(f"utilization {utilization:.1f}% on the finished {args.def_file}, at most {args.eco_utilization:g}%")
+            check.expect(utilization <= args.eco_utilization,
+                         f"utilization {utilization:.1f}% on the finished layout, over {args.eco_utilization:g}%")
+        compare_with_frozen(check, design, frozen, macros, frozen_macros, sites, args)
     for failure in check.failures:
         print(f"FAIL {failure}")
     if check.failures:
         sys.exit(1)
-    print("floorplan and scan targets met" + (", and the ECO kept the frozen floorplan" if args.eco else ""))
+    print("floorplan and scan targets met" + (", and the ECO kept the frozen floorplan" if args.eco else "")
+          + (f", on the floorplan of {args.frozen}" if args.compare else ""))
 
 
 if __name__ == "__main__":

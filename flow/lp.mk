@@ -1,0 +1,61 @@
+# release 1.2: both levels again from the patched RTL on the updated kit, in build/lp. A second
+# make reads the level's settings with the kit's copy as PLATFORM_DIR, and the top reads the
+# 1.2 partition's views, netlist and layout.
+LP_ENGINE := build/lp/view_engine
+LP_TOP_SETTINGS = ENGINE_VIEWS=$(LP_ENGINE)/views MACRO_GDS=$(LP_ENGINE)/8_final.gds \
+  ENGINE_NETLIST=$(LP_ENGINE)/8_final.v ENGINE_SPEF=$(LP_ENGINE)/reports/8_final.func.spef
+LP_FLAGS = LP=1 PLATFORM_DIR=$(KIT_DIR) BUILD=build/lp/$(DESIGN) $(if $(SYNTH_BLACKBOXES),$(LP_TOP_SETTINGS))
+
+# make DESIGN=X lp-TARGET runs TARGET of the 1.2 build of level X
+.PHONY: lp-prepare
+lp-prepare: kit eco-rtl
+	$(MAKE) DESIGN=$(DESIGN) floorplan
+lp-%: lp-prepare
+	$(MAKE) DESIGN=$(DESIGN) $(LP_FLAGS) $*
+
+ifeq ($(LP),1)
+
+ifeq ($(wildcard $(PLATFORM_DIR)/KIT_UPDATE),)
+$(error release 1.2 builds on the kit update, and $(PLATFORM_DIR) holds none)
+endif
+
+INPUTS_1_synth += $(LP_SETTINGS)
+INPUTS_2_floorplan += $(FLOORPLAN_REFERENCE)
+$(BUILD)/2_floorplan.stamp: $(FLOORPLAN_REFERENCE)
+$(BUILD)/floorplan_reference.def: $(FLOORPLAN_SOURCE) scripts/floorplan_reference.py
+	python3 scripts/floorplan_reference.py --def $(FLOORPLAN_SOURCE) --lef $(MACRO_LEFS) --out $@
+INPUTS_2_floorplan += $(PIN_REFERENCE)
+$(BUILD)/2_floorplan.stamp: $(PIN_REFERENCE)
+$(BUILD)/pin_reference.tcl: $(PIN_SOURCE) scripts/floorplan_reference.py
+	python3 scripts/floorplan_reference.py --def $(PIN_SOURCE) --pins $@
+INPUTS_5_place += flow/eco_outputs/gates.tcl
+
+# clock tree, with the gate placement and scan restitch of both levels
+INPUTS_6_cts += flow/lp/common/clock_gates.tcl flow/lp/common/restitch.tcl
+
+# power recovery on the routed database, ahead of fill
+SCRIPT_7_recover := recover.tcl
+INPUTS_7_recover = $(BUILD)/7_route.odb $(FUNC_SDC) $(REPAIR_SDC) $(STAGE_SCRIPTS) $(FLOW_SCRIPTS)/recover.tcl \
+  flow/lp/common/recover.tcl
+$(BUILD)/7_recover.stamp: $(BUILD)/7_route.odb
+INPUTS_8_final = $(BUILD)/7_recover.odb $(STAGE_SCRIPTS) $(FLOW_SCRIPTS)/final.tcl flow/lp/common/final.tcl
+$(BUILD)/8_final.stamp: $(BUILD)/7_recover.odb
+recover: $(BUILD)/7_recover.odb
+
+# floorplan check against release 1.1's layout, whose outline, pins and macros must stay. The
+# partition's placement is held to the start's utilization and its final layout to 70%
+.PHONY: floorplan-compare
+COMPARE_STAGE ?= 8_final
+COMPARE_REFERENCE = $(if $(SYNTH_BLACKBOXES),build/eco_outputs/palani_bp,build/eco/view_engine)/8_final.def
+COMPARE_REFERENCE_LEFS = $(TECH_LEF) $(CELL_LEFS) \
+  $(if $(SYNTH_BLACKBOXES),$(subst $(ENGINE_VIEWS)/,build/eco/view_engine/views/,$(MACRO_LEFS)),$(MACRO_LEFS))
+COMPARE_REPORT = $(REPORTS)/floorplan_compare.$(COMPARE_STAGE).txt
+COMPARE_CHECK = $(if $(SYNTH_BLACKBOXES),python3 scripts/check_top_floorplan.py --eco,\
+  python3 scripts/check_floorplan.py --compare $(if $(filter 8_final,$(COMPARE_STAGE)),--final)) \
+  --def $(BUILD)/$(COMPARE_STAGE).def --settings flow/$(DESIGN).mk --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+  --frozen $(COMPARE_REFERENCE) --frozen-lef $(COMPARE_REFERENCE_LEFS)
+floorplan-compare: $(BUILD)/$(COMPARE_STAGE).def
+	@mkdir -p $(REPORTS)
+	@$(COMPARE_CHECK) > $(COMPARE_REPORT) 2>&1; status=$$?; cat $(COMPARE_REPORT); exit $$status
+
+endif

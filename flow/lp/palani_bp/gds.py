@@ -1,0 +1,1 @@
+exec(compile(open("flow/palani_bp/gds.py").read(), "flow/palani_bp/gds.py", "exec"))

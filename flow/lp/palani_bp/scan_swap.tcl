@@ -1,0 +1,1 @@
+source flow/palani_bp/scan_swap.tcl

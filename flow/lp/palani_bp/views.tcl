@@ -1,0 +1,1 @@
+source flow/palani_bp/views.tcl

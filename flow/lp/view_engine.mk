@@ -1,0 +1,11 @@
+# release 1.2 partition, on top of flow/view_engine.mk
+FLOW_SCRIPTS := flow/lp/view_engine
+LP_SETTINGS := flow/lp/view_engine.mk flow/lp.mk flow/lp/common/setup.tcl
+
+# the kit update's banned cells are left out of synthesis and of every layout stage
+export DONT_USE_CELLS := $(DONT_USE_CELLS) $(BANNED_CELLS)
+
+# The outline, SRAMs and pins are read from release 1.0's floorplan, which 1.1 kept, with its
+# cells and nets left out so that none of them matches a name of the new netlist.
+FLOORPLAN_SOURCE := build/view_engine/2_floorplan.def
+export FLOORPLAN_REFERENCE := $(BUILD)/floorplan_reference.def

@@ -1,0 +1,1 @@
+source flow/lp/common/recover.tcl

@@ -1,0 +1,2 @@
+source flow/common/setup.tcl
+source flow/lp/common/setup.tcl
