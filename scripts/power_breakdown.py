@@ -57,34 +57,43 @@ def read_activity(path):
     return activity
 
 
-# input pin capacitance in fF and the supply
+# input pin capacitance in fF, the supply, and the mean of each cell's internal power tables
 def read_liberty(paths):
     capacitance = {}
+    energy = {}
     volts = None
+    table = re.compile(r"(?:rise|fall)_power\s*\([^)]*\)\s*\{[^}]*?values\s*\(([^()]*)\)", re.S)
     for path in paths:
         opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as file:
+            text = file.read()
+        for chunk in re.split(r"\n\s*cell\s*\(", text)[1:]:
+            name = re.match(r'\s*"?([^")\s]+)', chunk).group(1)
+            values = [float(number) for found in table.findall(chunk)
+                      for number in re.findall(r"-?\d+\.?\d*(?:[eE][-+]?\d+)?", found)]
+            if values:
+                energy[name] = sum(values) / len(values)
         scale = 1.0
         cell = pin = None
-        with opener(path, "rt") as file:
-            for line in file:
-                found = re.match(r"\s*capacitive_load_unit\s*\(\s*1\s*,\s*(\w+)\s*\)", line)
-                if found:
-                    scale = {"ff": 1.0, "pf": 1e3}[found.group(1).lower()]
-                found = re.match(r"\s*nom_voltage\s*:\s*([\d.]+)", line)
-                if found and volts is None:
-                    volts = float(found.group(1))
-                found = re.match(r'\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)', line)
-                if found:
-                    cell, pin = found.group(1), None
-                found = re.match(r'\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)', line)
-                if found:
-                    pin = found.group(1)
-                found = re.match(r"\s*capacitance\s*:\s*([\d.eE+-]+)", line)
-                if found and cell and pin and (cell, pin) not in capacitance:
-                    capacitance[(cell, pin)] = float(found.group(1)) * scale
+        for line in text.splitlines():
+            found = re.match(r"\s*capacitive_load_unit\s*\(\s*1\s*,\s*(\w+)\s*\)", line)
+            if found:
+                scale = {"ff": 1.0, "pf": 1e3}[found.group(1).lower()]
+            found = re.match(r"\s*nom_voltage\s*:\s*([\d.]+)", line)
+            if found and volts is None:
+                volts = float(found.group(1))
+            found = re.match(r'\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)', line)
+            if found:
+                cell, pin = found.group(1), None
+            found = re.match(r'\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)', line)
+            if found:
+                pin = found.group(1)
+            found = re.match(r"\s*capacitance\s*:\s*([\d.eE+-]+)", line)
+            if found and cell and pin and (cell, pin) not in capacitance:
+                capacitance[(cell, pin)] = float(found.group(1)) * scale
     if volts is None:
         fail(f"no nom_voltage in {' '.join(paths)}")
-    return capacitance, volts
+    return capacitance, energy, volts
 
 
 # cells and the pins on every net, from the run's own flat netlist
@@ -112,12 +121,13 @@ def read_netlist(path):
 # port, and the sink pins that end the tree.
 def clock_tree(cells, pins_on, clocks):
     levels = {}
+    gated = set()
     sinks = []
-    pending = [(clock, 0) for clock in clocks if clock in pins_on]
+    pending = [(clock, 0, False) for clock in clocks if clock in pins_on]
     if not pending:
         fail(f"no clock of {' '.join(clocks)} is in the netlist")
     while pending:
-        net, level = pending.pop()
+        net, level, below_gate = pending.pop()
         for name, pin in pins_on[net]:
             cell, pins = cells[name]
             if (pin, cell[:3]) in (("Y", "BUF"), ("Y", "INV"), ("GCLK", "ICG")):
@@ -132,8 +142,10 @@ def clock_tree(cells, pins_on, clocks):
             if name in levels or output is None:
                 continue
             levels[name] = level + 1
-            pending.append((output, level + 1))
-    return levels, sinks
+            if below_gate:
+                gated.add(name)
+            pending.append((output, level + 1, below_gate or cell.startswith("ICG")))
+    return levels, gated, sinks
 
 
 def cell_class(cell, name, tree, macro_mw, partitions):
@@ -179,8 +191,8 @@ def main():
     instances = read_instances(f"{args.run}/power/instances.tsv")
     activity = read_activity(f"{args.run}/activity/activity.tcl")
     cells, pins_on = read_netlist(f"{args.run}/layout/final.v")
-    tree, sinks = clock_tree(cells, pins_on, args.clock or ["clk_core", "clk_ring"])
-    capacitance, volts = read_liberty(args.liberty)
+    tree, gated, sinks = clock_tree(cells, pins_on, args.clock or ["clk_core", "clk_ring"])
+    capacitance, energy_of, volts = read_liberty(args.liberty)
 
     missing = [name for name, (cell, *_rest) in instances.items()
                if name not in cells and not PHYSICAL.match(cell)]
@@ -284,6 +296,30 @@ def main():
         if vt in vts:
             count, power, internal, leakage = vts[vt]
             print(f"{vt + 'VT':<18}{count:>8}{power:>10.3f}{internal:>10.3f}{leakage:>9.4f}")
+
+    # Internal energy at RVT is scaled by the mean of the cell's internal power tables at each
+    # threshold voltage, an estimate that ignores slew and load.
+    swaps = collections.defaultdict(lambda: [0.0, 0.0])
+    for name, (cell, internal, *_rest) in instances.items():
+        vt = VT.search(cell)
+        if not vt or vt.group(1) == "R" or PHYSICAL.match(cell):
+            continue
+        regular = VT.sub("_ASAP7_75t_R", cell)
+        if cell not in energy_of or regular not in energy_of:
+            fail(f"no internal power tables for {cell} or {regular}")
+        swaps[vt.group(1)][0] += internal
+        swaps[vt.group(1)][1] += internal * energy_of[regular] / energy_of[cell]
+    print("internal power of LVT and SLVT cells, as they are and at RVT: " + ", ".join(
+        f"{vt}VT {now:.3f} to {regular:.3f} mW" for vt, (now, regular) in sorted(swaps.items())))
+
+    branch = collections.defaultdict(lambda: [0, 0.0])
+    for name in tree:
+        if not cells[name][0].startswith("ICG"):
+            key = "below a clock gate" if name in gated else "above the gates or ungated"
+            branch[key][0] += 1
+            branch[key][1] += instances[name][4]
+    print("clock buffers " + ", ".join(
+        f"{key}: {count}, {power:.3f} mW" for key, (count, power) in sorted(branch.items())))
 
     print()
     depth = collections.Counter(level for name, level in tree.items()
