@@ -370,3 +370,7 @@ Records
      - the floorplan checks on the ECO'd layouts of both levels
    * - ``eco_outputs.rst``
      - the functional ECO at the top's outputs (release 1.1), its checks and planted faults
+   * - ``power_1_1.rst``
+     - release 1.1's power by group and cell class, clock trees and hold cells; the 1.2 goals
+       need 33% of the partition's and 43% of the top's power outside the SRAMs, more than
+       layout can recover
