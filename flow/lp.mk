@@ -58,4 +58,9 @@ floorplan-compare: $(BUILD)/$(COMPARE_STAGE).def
 	@mkdir -p $(REPORTS)
 	@$(COMPARE_CHECK) > $(COMPARE_REPORT) 2>&1; status=$$?; cat $(COMPARE_REPORT); exit $$status
 
+# planted faults in copies of the layout, each of which the comparison must refuse
+.PHONY: floorplan-compare-faults
+floorplan-compare-faults: $(BUILD)/$(COMPARE_STAGE).def
+	python3 tests/cases/eco_floorplan_faults.py --work build/lp/floorplan_faults/$(DESIGN) -- $(COMPARE_CHECK)
+
 endif

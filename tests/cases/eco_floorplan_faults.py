@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Damaged copies of an ECO'd layout, each of which the floorplan check's ECO mode must refuse.
+"""Damaged copies of an ECO'd layout, each of which the floorplan check's ECO mode must refuse,
+or of a new implementation, which its comparison mode (--compare) must refuse.
 
 The check command follows --work and --, as make eco-floorplan-faults gives it, and names the
 ECO'd layout after --def and the frozen one after --frozen.
@@ -96,7 +97,12 @@ def main():
         ("SRAM mirrored", "def", mirror_macro, 1, ["FAIL macros: {name} is ", "the frozen layout has"], []),
         ("outline widened", "def", widen_outline, 1, ["FAIL outline: die"], []),
     ]
-    if partition:
+    if partition and "--compare" in command:
+        if "--final" in command:
+            cases.append(("finished layout over 70%", "def", crowd, 1, ["FAIL utilization", "on the finished layout, over 70%"], []))
+        else:
+            cases.append(("placement over the start's target", "def", crowd, 1, ["FAIL utilization", "the target is 52.0% within 6.0"], []))
+    elif partition:
         cases += [
             ("utilization over the plan after the ECO", "def", crowd, 1,
              ["FAIL utilization after the ECO", "over the plan of at most 70%"], ["FAIL starting utilization"]),
