@@ -6,8 +6,8 @@ functional ECO at its outputs (``palani_bp_outputs_eco``). Release 1.2 must take
 workload power at each level: the partition to 43.7 mW and the top's own power (the whole top
 less its four partitions) to 38.8 mW. The plan counted the SRAMs at their ``macro_mw`` alone
 (9.6 mW a partition, 15.0 mW at the top), which left 39.0 mW and 28.1 mW for layout to work
-on. This record measures 1.1 and finds that the SRAMs' own Liberty power is almost three times
-that, so far less is left for layout.
+on. This record measures 1.1 and finds that sign-off adds the SRAMs' own Liberty power (24.0
+and 18.1 mW) to ``macro_mw``, so far less is left for layout.
 
 Figures are from the clean release runs of sign-off (workload at TT) and from the routed
 databases of those runs, ``build/eco/view_engine/8_final.odb`` and
