@@ -241,6 +241,7 @@ include flow/eco_floorplan.mk
 
 # release 1.2
 include flow/lp.mk
+include flow/measure.mk
 
 # hand-off views of both levels on both kits, each set in build/handoff/KIT/DESIGN with a
 # manifest: GDS, DEF, LEF, netlist, Liberty at SS, TT and FF, SPEF and the SDC of each mode.

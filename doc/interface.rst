@@ -50,6 +50,59 @@ A ring reset alone does the following.
   to the core within one round trip, and the core samples them at the next
   tile start.
 
+Clock insertion at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock insertion of the registers behind the ports is part of the
+interface, because the chip balances its own tree against it and times the
+paths of its fabric with it. The block has no register at a port pin, so each
+figure is the clock latency from the ``clk_core`` or ``clk_ring`` port to the
+clock pins of the registers within reach of a port group, on the extracted
+routed top (``make DESIGN=palani_bp port-clocks``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - registers
+     - release 1.1 at SS (ps)
+     - release 1.1 at FF (ps)
+   * - ``load_valid``, ``load_last``, ``load_data``
+     - ``clk_core``
+     - 134
+     - 495.2 to 506.6
+     - 268.5 to 274.2
+   * - ``load_ready``
+     - ``clk_core``
+     - 14
+     - 497.2 to 502.1
+     - 270.3 to 274.5
+   * - ``vox_ready``
+     - ``clk_core``
+     - 145
+     - 498.4 to 540.0
+     - 269.5 to 303.6
+   * - ``vox_valid``, ``vox_last``, ``vox_data``
+     - ``clk_core``
+     - 131
+     - 502.0 to 540.0
+     - 274.5 to 303.6
+   * - ``ring_in_valid``, ``ring_in_data``
+     - ``clk_ring``
+     - 190
+     - 183.5 to 186.6
+     - 95.3 to 97.8
+   * - ``ring_out_valid``, ``ring_out_data``
+     - ``clk_ring``
+     - 9
+     - 184.8 to 185.4
+     - 95.7 to 96.3
+
+Release 1.2 keeps the mean latency of each group within 10 ps of release
+1.1's at SS and at FF, so a chip that takes its views in place of 1.1's needs
+no change to its tree or to the timing of its fabric paths.
+
 Top-level ports
 ---------------
 

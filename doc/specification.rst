@@ -529,6 +529,115 @@ drop in the top, which sets the split.
      - 2
      - 7.0 mW
 
+Clock trees and workload power
+------------------------------
+
+Workload power is signed off at TT on the testbench's workload run, with the
+parasitics of the routed layout. Release 1.2 is a new implementation of both
+levels that recovers power from release 1.1. It has the same RTL (the frozen
+RTL with the functional change of release 1.1), the updated kit, and the same
+outlines, pins, SRAM and partition places, keep-out, channels, routing layers
+and power grid. It is built in ``build/lp`` and signed off by
+``signoff/view_engine_lp.toml`` and ``signoff/palani_bp_lp.toml``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target (release 1.2)
+     - release 1.1
+     - limit
+   * - partition workload power (``power_mw``)
+     - 48.6 mW
+     - 43.7 mW
+   * - top's own workload power, the whole top less its four partitions in
+       the same run
+     - 43.1 mW
+     - 38.8 mW
+   * - whole top (recorded only)
+     - 237.5 mW
+     - 213.7 mW if both limits are met
+
+Every other target of the specification holds as in release 1.1.
+
+The SRAMs' power cannot change. Each SRAM draws its Liberty clock-pin energy
+on every cycle and the ``macro_mw`` figure of the limits on top of it, so the
+SRAMs take 33.6 mW of each partition (eight times 3.0 mW and 1.2 mW) and
+33.1 mW of the top's own power (18.1 mW and 15.0 mW). The rest is 15.0 mW in a
+partition and 10.1 mW in the top (release 1.1's sign-off runs). A 10% cut of
+the whole is therefore a cut of 33% of that rest in the partition and 43% in
+the top. The clock pin energy of the 4,571 flops of a partition and 6,828 of
+the top does not change either, because every register keeps its clock.
+
+Clock trees
+~~~~~~~~~~~
+
+At the top, ``clk_core`` enters at the south edge and runs on a trunk to the
+root buffer at the hub, the west mouth of the horizontal channel. Below the
+hub every clock gate is placed at the centroid of the registers that it
+drives, and its subtree is built from there with leaf fanouts near the tree
+builder's best and no chains of single-fanout buffers. Registers without a
+gate are not delayed to the deepest gated branch beyond what timing needs.
+Each SRAM clock pin gets a buffer of its own beside the pin, fed from the
+register tree near it, so that the SRAM is not clocked ahead of its
+registers. Each partition's ``clk_core`` pin is driven from the hub through a
+driver, a repeater in the channel and delay buffers, set so that the
+partition's registers stand where the boundary paths need them. Flat timing
+of the top with the partitions' netlists decides that offset.
+
+The trunk from the port to the hub carries the clock insertion that the chip
+sees (see *Interface and behaviour*, section "Clock insertion at the ports").
+The mean latency of the registers behind the stream and ring ports stays that
+of release 1.1 within 10 ps at SS and at FF. The difference is made up on the
+trunk, which every register shares, so paths between registers pay no derate
+for it.
+
+The partition's tree is built the same way around its own eight gates (the
+view parameter beats), from its ``clk_core`` pin.
+
+A clock gate may be copied, one copy per cluster of its registers, only after
+a netlist with copied gates has been proven equal to the RTL by sign-off's
+equivalence check and by the project's own. Until then gates are moved, not
+copied.
+
+.. list-table::
+   :header-rows: 1
+
+   * - aim (project's own scripts)
+     - release 1.1
+     - release 1.2
+   * - latency from the hub to the top's registers at SS
+     - about 430 to 454 ps
+     - at most 330 ps
+   * - port registers' mean latency at SS and FF
+     - see *Interface and behaviour*
+     - release 1.1's within 10 ps
+   * - hold delay cells at the top
+     - 2,197
+     - at most 1,500
+   * - hold delay cells in each partition
+     - 1,916
+     - at most 1,000
+
+After the tree the scan chains of both levels are stitched again by clock
+branch. Each chain keeps its flops and its first and last flop, so its ports,
+and its links follow the tree's leaves, so that neighbours share as much of
+the clock path as they can and hold repair pads few links. The ``scan_out``
+gates of section "Scan" are made by the top's placement stage, where the
+chains are stitched to their ports.
+
+Recovery and hold
+~~~~~~~~~~~~~~~~~
+
+A scripted stage on the routed database of each level moves cells to a
+higher threshold voltage and downsizes them where the setup slack at SS and
+at the flow's raised-capacitance corner stays above a stated margin, then
+repairs hold at FF and routes the changed nets again. It reports the count of
+each kind of change.
+
+The kit update's banned cells are left out of synthesis and of every layout
+stage that picks a cell (placement repair, clock tree, hold repair,
+recovery), and each stage reports their count, which must be zero.
+
 Closure and the kit update
 --------------------------
 
