@@ -1,6 +1,5 @@
 # Counts the delay cells of hold repair by the pin at the end of their run: the scan input of a
-# scan flop (SI), a flop's data input (D) or any other pin, then once more with the other pins split
-# into SRAM, partition, port, other register and logic pins. The report step sources it on its
+# scan flop (SI), a flop's data input (D) or any other pin. The report step sources it on its
 # loaded layout. Run alone in the layout tool, it reads the database that HOLD_CELLS_DB names.
 if {[info exists ::env(HOLD_CELLS_DB)]} {
   read_db $::env(HOLD_CELLS_DB)
@@ -28,41 +27,13 @@ proc pin_kind {iterm} {
   return other
 }
 
-# the same ends in finer classes, for the power breakdown
-proc end_class {end} {
-  if {$end eq "port"} {
-    return port
-  }
-  set kind [pin_kind $end]
-  if {$kind ne "other"} {
-    return $kind
-  }
-  set master [[$end getInst] getMaster]
-  if {[$master isBlock]} {
-    return [expr {[string match fakeram* [$master getName]] ? "SRAM" : "partition"}]
-  }
-  if {[regexp {^(SDF|DFF)} [$master getName]]} {
-    return "register"
-  }
-  return logic
-}
-
 # pins at the end of each hold cell's run, and cells that end on each
 set kinds {SI D other}
 set cells [dict create SI 0 D 0 other 0]
 set endpoints [dict create]
-set classes {SI D SRAM partition port register logic}
-set class_cells [dict create]
-foreach class $classes {
-  dict set class_cells $class 0
-}
 set total 0
-set other_delay_cells 0
 foreach inst [$block getInsts] {
   if {![is_hold_cell $inst]} {
-    if {[string match HB* [[$inst getMaster] getName]]} {
-      incr other_delay_cells
-    }
     continue
   }
   incr total
@@ -99,13 +70,6 @@ foreach inst [$block getInsts] {
     }
   }
   dict incr cells $kind
-  set found_classes [lmap end $ends {end_class $end}]
-  foreach class $classes {
-    if {$class in $found_classes} {
-      dict incr class_cells $class
-      break
-    }
-  }
   foreach end $ends kind_of_end $found {
     set name [expr {$end eq "port" ? "port" : "[[$end getInst] getName]/[[$end getMTerm] getName]"}]
     dict set endpoints $name $kind_of_end
@@ -120,6 +84,3 @@ set hold_cells_line [format "hold cells %d: SI %d, D %d, other %d (pins %d: SI %
   $total {*}[lmap kind $kinds {dict get $cells $kind}] \
   [dict size $endpoints] {*}[lmap kind $kinds {dict get $ends_by_kind $kind}]]
 puts $hold_cells_line
-set hold_cells_class_line [format "hold cells by end: %s; delay cells not from hold repair %d" \
-  [join [lmap class $classes {format "%s %d" $class [dict get $class_cells $class]}] ", "] $other_delay_cells]
-puts $hold_cells_class_line
