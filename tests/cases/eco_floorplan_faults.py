@@ -79,9 +79,22 @@ def shift_keepout(text):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("--work", required=True, help="folder for the damaged copies")
+    parser.add_argument("--work", help="folder for the damaged copies")
+    parser.add_argument("--write", nargs=2, metavar=("DAMAGE", "DEF"),
+                        help="damage one layout in place (move_pin, mirror_macro, widen_outline, crowd, shift_keepout)")
     parser.add_argument("command", nargs=argparse.REMAINDER)
     args = parser.parse_args()
+    if args.write:
+        damages = {damage.__name__: damage for damage in (move_pin, mirror_macro, widen_outline, crowd, shift_keepout)}
+        name, path = args.write
+        with open(path) as handle:
+            text, changed = damages[name](handle.read())
+        with open(path, "w") as handle:
+            handle.write(text)
+        print(f"{path}: {name} {changed or ''}")
+        return 0
+    if not args.work:
+        parser.error("--work names the folder for the damaged copies")
     command = args.command[1:] if args.command[:1] == ["--"] else args.command
     if "--def" not in command or "--frozen" not in command:
         print("FAIL the check command names no --def or no --frozen layout")
