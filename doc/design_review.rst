@@ -223,3 +223,168 @@ Testbench runs are runs of the top-level testbench.
        partition, none at the top; commit 45c7457).
      - the top's whole sign-off DRC in the second clean run; run record
        *Supply vias beside the SRAMs' signal pins*
+
+Release 1.2
+-----------
+
+The clock and power plan of release 1.2 (specification, section "Clock trees
+and workload power", and *Interface and behaviour*, section "Clock insertion
+at the ports") had two reviews before layout work. R14 to R18 were found in
+the plan's own review. R19 to R28 come from a reviewer who had no part in the
+plan and read only the requirements and the plan. Where the covering run has
+not been made yet, the last column says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 8 32 18
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R14 Port insertion lost to a fast trunk
+     - With the trunk built for the shortest delay and the top's registers at
+       450 ps or less, their mean arrival falls at least 117 ps below 1.1's
+       567 ps, so a chip that takes the 1.2 views unchanged loses up to
+       117 ps of its fabric's 375 ps on the load stream and of its 420 ps on
+       ``vox_ready``, and its capture registers lose hold margin on the
+       block's outputs.
+     - high
+     - The port registers' mean latency stays 1.1's within 10 ps at SS and FF,
+       made up on the trunk between the port and the hub. The clock aim is
+       measured from the hub, and the integration notes give the insertion of
+       both releases.
+     - port clock report on both layouts; flat timing with the 1.2 partition
+       views (open)
+   * - R15 Whole-top power judged in place of the top's own
+     - 213.7 mW for the whole top is four fifths partition power, so
+       partitions at 42.0 mW pass it with nothing recovered at the top, and
+       partitions at 44.2 mW fail it though the top makes its 10%.
+     - medium
+     - The top's goal is on its own power (the whole top less the four
+       partitions, at most 38.8 mW), and 213.7 mW is recorded, not judged.
+       The breakdown by group comes first, so that each lever is sized
+       against the power that layout can change.
+     - goals of ``signoff/view_engine_lp.toml`` and
+       ``signoff/palani_bp_lp.toml``; run record *Power of release 1.1*
+   * - R16 Start utilization out of the band after resynthesis
+     - Resynthesis without the banned cells grows the partition's cell area
+       (the 1.0 ECO took it from 56.7% to 58.3%), so a new start utilization
+       can leave the band while the outline is held.
+     - medium
+     - The outline stays 1.1's. The new start utilization is reported against
+       the band and the final stays at or below 70%.
+     - ``make DESIGN=view_engine lp-floorplan-compare`` (53.8% at
+       placement, commit 7949aef)
+   * - R17 Copied clock gates unproven
+     - A gate copied into three clusters gives three ICG cells where the RTL
+       has one, and a proof that takes the ICG as a black box or a latch
+       finds unmatched instances only in ``make signoff``.
+     - medium
+     - Gates are moved, not copied, until a netlist with copied gates is
+       proven equal to the RTL by sign-off's check and the project's own.
+     - equivalence of the post-tree partition netlist (open)
+   * - R18 Recovery picks a banned cell
+     - The recovery stage downsizes NAND2xp5 to NAND2xp33, the lowest-power
+       choice, which the kit update bans.
+     - low
+     - Banned cells are barred in every stage that picks a cell, and each
+       stage counts them.
+     - count at every save of the 1.2 stages (zero so far); sign-off's zero
+       limit
+   * - R19 Power targets not reachable by layout
+     - Sign-off counts each SRAM's Liberty clock energy as well as its
+       ``macro_mw``, so the SRAMs take 33.6 mW of a partition and 33.1 mW of
+       the top's own power. The 10% cuts are 33% and 43% of the rest, and the
+       flops' clock pins, which no layout change touches, hold 4.3 and
+       3.9 mW of that rest. The levers of layout add up to about 1 to 2 mW at
+       each level.
+     - high
+     - The specification states the SRAMs' share and the cut that each
+       target demands. The targets stand; a target missed after three
+       well-founded attempts stays pending with its best figure. Stopping
+       an idle SRAM's clock (each is enabled about 20% of cycles) would save
+       more than the whole cut, but changes the frozen RTL and is outside
+       this release.
+     - run record *Power of release 1.1*; the goals of both configurations
+   * - R20 Port insertion held by its mean alone
+     - With 10 ps allowed on the mean and nothing on the spread, a group's
+       latest register at FF can move 15 ps while the mean moves 9, and a
+       chip path closed with 5 ps of hold against 1.1 fails.
+     - high
+     - Besides the mean, the earliest and latest register of each port
+       group stay within 10 ps of 1.1's at SS and FF, compared register by
+       register by the port clock report on both layouts. The integration
+       notes give both releases' ranges.
+     - port clock report on both layouts (open)
+   * - R21 Ungated registers left early against gated ones they feed
+     - Registers behind the partition's eight gates are fed from ungated
+       load-bus registers. Left unbalanced, hold at FF pads every such path
+       and setup at SS takes faster cells, against the recovery.
+     - high
+     - Gated and ungated registers that exchange data keep the tree
+       builder's balance, and the stage reports hold cells by capture pin
+       class so that any such wall shows.
+     - hold cells by class after the tree and after routing (open)
+   * - R22 Partition clock offset set after the partition is built
+     - The top tunes each copy's clock pin by flat timing after the
+       partition is hardened, so a shift that helps setup on the east copies
+       can fail hold on the west copies' input pins.
+     - high
+     - The offset follows the partition views' insertion, as in 1.1 (the
+       partition's registers 40 ps ahead of the top's mean at SS), built from
+       clock buffers, and flat timing of both modes at SS and FF judges it.
+     - flat timing with the 1.2 partition netlists (open)
+   * - R23 Recovery corner, margin and clock cells undefined
+     - On the updated kit the raised-capacitance corner raises the updated
+       values again, the margin is not stated, nothing keeps recovery off the
+       clock network, and hold repair after recovery can break setup.
+     - medium
+     - The stage uses SS and the flow's raised corner (a further 10% on
+       M1 to M5), states its margin in picoseconds with the reason, leaves
+       clock-network cells, the ``scan_en`` tree and port buffers alone, and
+       ends with setup and hold at all corners in its report.
+     - the recovery stage's report (open)
+   * - R24 Shift hold across clock branches after the restitch
+     - Chains cross branches, and a link from an early flop to a late one is
+       a bare wire that fails shift hold at FF.
+     - medium
+     - Links follow the tree's leaves, so most share their clock path. Shift
+       mode is timed at FF at each level and flat, and the chains are
+       flushed through the final netlists.
+     - sign-off timing in shift mode; the scan shift run on the final
+       netlists (open)
+   * - R25 Equivalence of the finished netlists
+     - A proof after placement alone does not see what the tree, restitch
+       and recovery change, and a copied gate with its test enable tied low
+       passes with ``scan_en`` at 0 while its registers stop shifting.
+     - medium
+     - Sign-off's equivalence and the project's own on each level's final
+       netlist against the patched RTL, and the scan shift run for the test
+       enable.
+     - equivalence and scan shift on the final netlists (open)
+   * - R26 Measurement not defined
+     - Without named scripts, databases and activity, 1.1 and 1.2 figures
+       can differ by method more than by a lever.
+     - medium
+     - The same scripts and sign-off's workload run serve both releases, and
+       the scripts reproduce 1.1's figures first.
+     - run record *Power of release 1.1* (figures reproduced at 9299611)
+   * - R27 Origin of the output gates unclear
+     - The plan placed the ``vox_last`` and ``scan_out`` gates in the RTL, in
+       1.1's ECO and in the placement stage.
+     - low
+     - 1.2 synthesizes the RTL with 1.1's patch applied to a copy, which
+       holds the ``vox_last`` gate, and makes the ``scan_out`` gates in the
+       top's placement stage. 1.1's ECO scripts are not run on 1.2.
+     - equivalence with the patched RTL; four-state run on the 1.2 netlists
+       (open)
+   * - R28 Banned cells in a stage left off the list
+     - Design repair, setup repair at routing, tie cells and added gates
+       also pick cells, and a stage that the list leaves out can pick
+       NAND2xp33.
+     - low
+     - The banned cells are in the dont-use list that synthesis and every
+       stage read, and every saved stage counts them.
+     - count at every save of the 1.2 stages

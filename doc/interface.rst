@@ -99,8 +99,8 @@ routed top (``make DESIGN=palani_bp port-clocks``).
      - 184.8 to 185.4
      - 95.7 to 96.3
 
-Release 1.2 keeps the mean latency of each group within 10 ps of release
-1.1's at SS and at FF, so a chip that takes its views in place of 1.1's needs
+Release 1.2 keeps the mean latency of each group, and its earliest and latest
+register, within 10 ps of release 1.1's at SS and at FF, so a chip that takes its views in place of 1.1's needs
 no change to its tree or to the timing of its fabric paths.
 
 Top-level ports

@@ -566,7 +566,13 @@ SRAMs take 33.6 mW of each partition (eight times 3.0 mW and 1.2 mW) and
 partition and 10.1 mW in the top (release 1.1's sign-off runs). A 10% cut of
 the whole is therefore a cut of 33% of that rest in the partition and 43% in
 the top. The clock pin energy of the 4,571 flops of a partition and 6,828 of
-the top does not change either, because every register keeps its clock.
+the top does not change either, because every register keeps its clock. The
+levers of layout (the clock trees, hold cells, downsizing and threshold
+voltage) are estimated at 1 to 2 mW at each level (run record *Power of release
+1.1*), well short of either cut. The targets stand, and a target that three
+well-founded attempts miss stays pending with its best figure. Stopping an
+idle SRAM's clock (each is enabled on about a fifth of the workload's cycles)
+would save more than either cut, but it changes the frozen RTL.
 
 Clock trees
 ~~~~~~~~~~~
@@ -587,7 +593,8 @@ of the top with the partitions' netlists decides that offset.
 The trunk from the port to the hub carries the clock insertion that the chip
 sees (see *Interface and behaviour*, section "Clock insertion at the ports").
 The mean latency of the registers behind the stream and ring ports stays that
-of release 1.1 within 10 ps at SS and at FF. The difference is made up on the
+of release 1.1 within 10 ps at SS and at FF, and so do the earliest and the
+latest register of each port group. The difference is made up on the
 trunk, which every register shares, so paths between registers pay no derate
 for it.
 
@@ -630,9 +637,11 @@ Recovery and hold
 
 A scripted stage on the routed database of each level moves cells to a
 higher threshold voltage and downsizes them where the setup slack at SS and
-at the flow's raised-capacitance corner stays above a stated margin, then
-repairs hold at FF and routes the changed nets again. It reports the count of
-each kind of change.
+at the flow's raised-capacitance corner (the updated kit's wire capacitance
+raised by a further 10%) stays above a stated margin, then repairs hold at
+FF and routes the changed nets again. Clock-network cells, the ``scan_en``
+tree, port buffers and SRAMs are left alone. It reports the count of each
+kind of change and the slack at every corner after the change.
 
 The kit update's banned cells are left out of synthesis and of every layout
 stage that picks a cell (placement repair, clock tree, hold repair,
@@ -735,5 +744,8 @@ clock gate through a buffer tree and is not registered at the partition pins.
 The last flop of a chain holds data and has no reset, so each ``scan_out``
 port of the top is driven through an AND gate enabled by ``scan_en``, placed
 ahead of the port's buffer. Chains 5 to 20 pass these gates from the
-partitions' ``scan_out`` pins. The gates and the reset gate on ``vox_last``
-are added to the kit update's routed top by the functional ECO of release 1.1.
+partitions' ``scan_out`` pins. In release 1.1 the gates and the reset gate
+on ``vox_last`` were added to the kit update's routed top by a functional ECO,
+and the RTL change was kept as a patch. Release 1.2 synthesizes the RTL with
+that patch applied, and its top's placement stage makes the ``scan_out``
+gates where the chains join their ports.
