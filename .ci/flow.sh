@@ -30,6 +30,14 @@ fi
 make DESIGN=view_engine THREADS=$threads equivalence
 .ci/signoff_only.sh signoff/view_engine.toml build/ci/engine_early --early build/view_engine/5_place.def
 
+# release 1.2 partition: placement on 1.1's floorplan, the comparison with 1.0's placement, whose
+# floorplan 1.1 kept, and its planted faults, equivalence with the RTL and early sign-off
+make DESIGN=view_engine THREADS=$threads lp-place
+make DESIGN=view_engine lp-floorplan-compare COMPARE_STAGE=5_place COMPARE_REFERENCE=build/view_engine/5_place.def
+make DESIGN=view_engine lp-floorplan-compare-faults COMPARE_STAGE=5_place COMPARE_REFERENCE=build/view_engine/5_place.def
+make DESIGN=view_engine THREADS=$threads lp-equivalence
+.ci/signoff_only.sh signoff/view_engine_lp.toml build/ci/lp_engine_early --early build/lp/view_engine/5_place.def
+
 # the partition's views, which the top places
 make DESIGN=view_engine THREADS=$threads views
 # the hand-off script refuses a set without a view

@@ -46,7 +46,7 @@ recover: $(BUILD)/7_recover.odb
 # partition's placement is held to the start's utilization and its final layout to 70%
 .PHONY: floorplan-compare
 COMPARE_STAGE ?= 8_final
-COMPARE_REFERENCE = $(if $(SYNTH_BLACKBOXES),build/eco_outputs/palani_bp,build/eco/view_engine)/8_final.def
+COMPARE_REFERENCE ?= $(if $(SYNTH_BLACKBOXES),build/eco_outputs/palani_bp,build/eco/view_engine)/8_final.def
 COMPARE_REFERENCE_LEFS = $(TECH_LEF) $(CELL_LEFS) \
   $(if $(SYNTH_BLACKBOXES),$(subst $(ENGINE_VIEWS)/,build/eco/view_engine/views/,$(MACRO_LEFS)),$(MACRO_LEFS))
 COMPARE_REPORT = $(REPORTS)/floorplan_compare.$(COMPARE_STAGE).txt
