@@ -31,7 +31,7 @@ $(BUILD)/pin_reference.tcl: $(PIN_SOURCE) scripts/floorplan_reference.py
 INPUTS_5_place += flow/eco_outputs/gates.tcl
 
 # clock tree, with the gate placement and scan restitch of both levels
-INPUTS_6_cts += flow/lp/common/clock_gates.tcl flow/lp/common/restitch.tcl
+INPUTS_6_cts += flow/lp/common/clock_gates.tcl flow/lp/common/restitch.tcl scripts/hold_cells.tcl
 
 # power recovery on the routed database, ahead of fill
 SCRIPT_7_recover := recover.tcl
