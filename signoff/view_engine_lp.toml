@@ -139,7 +139,7 @@ needs = ["build/lp/view_engine/8_final.v"]
 
 [[fault]]
 name = "lp_floorplan_crowded_final"
-build = "tests/cases/crowded_core.sh build/lp/view_engine/8_final.def build/lp/view_engine/8_final.def.crowded && mv build/lp/view_engine/8_final.def.crowded build/lp/view_engine/8_final.def"
+build = "python3 tests/cases/eco_floorplan_faults.py --write crowd build/lp/view_engine/8_final.def"
 command = "make -o build/lp/view_engine/8_final.def DESIGN=view_engine LP=1 PLATFORM_DIR=build/kit/asap7_update BUILD=build/lp/view_engine floorplan-compare"
 says = "on the finished layout, over 70%"
 needs = ["build/lp/view_engine/8_final.def", "build/eco/view_engine/8_final.def", "build/kit/asap7_update/KIT_UPDATE", "build/kit/asap7_update/lef/*"]
