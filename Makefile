@@ -27,7 +27,7 @@ gds: $(BUILD)/8_final.gds
 STAGE ?= 5_place
 report: $(REPORTS)/$(STAGE).func.summary.txt $(REPORTS)/$(STAGE).shift.summary.txt
 views: $(if $(VIEW_CORNERS),$(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib))
-ROUTED_PICTURE := doc/images/$(DESIGN)_routed.png
+ROUTED_PICTURE ?= doc/images/$(DESIGN)_routed.png
 picture: $(PICTURE)
 routed_picture: $(ROUTED_PICTURE)
 equivalence: $(BUILD)/equivalence/pass
@@ -190,6 +190,7 @@ signoff:
 	signoff run signoff/palani_bp.toml $(SIGNOFF_FLAGS)
 	$(MAKE) eco-signoff
 	$(MAKE) eco-outputs-signoff
+	$(MAKE) lp-signoff
 	$(MAKE) handoff
 
 # the kit update by ECO on the frozen databases just built, each level with the own checks and
@@ -264,3 +265,4 @@ handoff:
 	  --out $(HANDOFF)/updated/palani_bp
 	python3 scripts/handoff.py --design palani_bp --build $(OUTPUTS_ECO_BUILD) --kit $(KIT_DIR) \
 	  --out $(HANDOFF)/outputs/palani_bp
+	$(MAKE) lp-handoff

@@ -13,6 +13,33 @@ lp-prepare: kit eco-rtl
 lp-%: lp-prepare
 	$(MAKE) DESIGN=$(DESIGN) $(LP_FLAGS) $*
 
+# both 1.2 levels from RTL to GDS with the own checks and a whole sign-off run of each, the
+# partition first because the top reads its views, netlist and sign-off run
+.PHONY: lp-signoff lp-checks lp-handoff
+lp-signoff:
+	$(MAKE) DESIGN=view_engine lp-checks
+	signoff run signoff/view_engine_lp.toml $(SIGNOFF_FLAGS)
+	$(MAKE) DESIGN=palani_bp lp-checks
+	signoff run signoff/palani_bp_lp.toml $(SIGNOFF_FLAGS)
+
+# The top adds four states from power-up on both routed netlists, flat timing with the 1.2
+# partition's netlist and parasitics, and the clock insertion at its ports.
+LP_TOP_CHECKS = four-state-netlist flat-timing port-clocks
+lp-checks: lp-prepare
+	$(MAKE) DESIGN=$(DESIGN) $(LP_FLAGS) gds views routed_picture report STAGE=8_final
+	$(MAKE) DESIGN=$(DESIGN) $(LP_FLAGS) floorplan-compare slvt final-equivalence \
+	  scan-shift SCAN_PARTITIONS=build/lp SCAN_BUILD=build/lp/scan/$(DESIGN) \
+	  $(if $(SYNTH_BLACKBOXES),$(LP_TOP_CHECKS))
+
+# the 1.2 views of both levels in build/handoff/lp
+lp-handoff:
+	$(MAKE) DESIGN=view_engine lp-gds lp-views lp-report STAGE=8_final
+	$(MAKE) DESIGN=palani_bp lp-gds lp-views lp-report STAGE=8_final
+	python3 scripts/handoff.py --design view_engine --build build/lp/view_engine --kit $(KIT_DIR) \
+	  --out build/handoff/lp/view_engine
+	python3 scripts/handoff.py --design palani_bp --build build/lp/palani_bp --kit $(KIT_DIR) \
+	  --out build/handoff/lp/palani_bp
+
 ifeq ($(LP),1)
 
 ifeq ($(wildcard $(PLATFORM_DIR)/KIT_UPDATE),)
@@ -41,6 +68,16 @@ $(BUILD)/7_recover.stamp: $(BUILD)/7_route.odb
 INPUTS_8_final = $(BUILD)/7_recover.odb $(STAGE_SCRIPTS) $(FLOW_SCRIPTS)/final.tcl flow/lp/common/final.tcl
 $(BUILD)/8_final.stamp: $(BUILD)/7_recover.odb
 recover: $(BUILD)/7_recover.odb
+
+# equivalence of the finished netlist with the RTL, after the tree, restitch and recovery
+.PHONY: final-equivalence
+final-equivalence: $(BUILD)/final_equivalence/pass
+INPUTS_final_equivalence = $(BUILD)/8_final.v $(BUILD)/1_synth.v $(RTL_FILES) tools/equivalence.sh tools/remove_ports.py
+$(BUILD)/final_equivalence.stamp: $(BUILD)/8_final.v $(BUILD)/1_synth.v
+$(BUILD)/final_equivalence/pass: $(BUILD)/final_equivalence.stamp
+	@mkdir -p $(LOGS)
+	$(call run_logged,$(call equivalence_run,$(BUILD)/final_equivalence,$(BUILD)/8_final.v,\
+	  $(BUILD)/1_synth_stages,$(RTL_FILES)),$(LOGS)/final_equivalence.log)
 
 # floorplan check against release 1.1's layout, whose outline, pins and macros must stay. The
 # partition's placement is held to the start's utilization and its final layout to 70%

@@ -8,3 +8,6 @@ RTL_FILES := $(patsubst rtl/vox_egress.sv,build/eco_outputs/src/rtl/vox_egress.s
 # The pins are read from release 1.0's floorplan, which 1.1 kept.
 PIN_SOURCE := build/palani_bp/2_floorplan.def
 export PIN_REFERENCE := $(BUILD)/pin_reference.tcl
+
+# the routed picture stands beside release 1.1's
+ROUTED_PICTURE := doc/images/palani_bp_lp_routed.png

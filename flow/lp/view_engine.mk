@@ -9,3 +9,6 @@ export DONT_USE_CELLS := $(DONT_USE_CELLS) $(BANNED_CELLS)
 # cells and nets left out so that none of them matches a name of the new netlist.
 FLOORPLAN_SOURCE := build/view_engine/2_floorplan.def
 export FLOORPLAN_REFERENCE := $(BUILD)/floorplan_reference.def
+
+# the routed picture stands beside release 1.1's
+ROUTED_PICTURE := doc/images/view_engine_lp_routed.png
