@@ -1,0 +1,810 @@
+set ::corners {ss ss_cap ff}
+source $::env(FLOW_SCRIPTS)/setup.tcl
+load_design 5_place
+read_sdc $::env(FUNC_SDC)
+define_corner_scenes
+set_wire_parasitics $::env(CLOCK_WIRE_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+set_opt_config -keep_sizing_vt 0
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+proc microns {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc is_clock_gate {inst} {
+  string match ICG* [[$inst getMaster] getName]
+}
+
+# SRAM and partition clock pins off the tree
+# The SRAMs go back on the register tree once it is built, and the partitions on the hub.
+set sram_clocks [dict create]
+set engine_pins {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match fakeram_* $master]} {
+    set pin [$inst findITerm $::env(SRAM_CLOCK_PIN)]
+    dict set sram_clocks [$inst getName] [$pin getNet]
+    $pin disconnect
+  } elseif {$master eq "view_engine"} {
+    set pin [$inst findITerm clk_core]
+    lappend engine_pins $pin
+    $pin disconnect
+  }
+}
+
+# clock gates to the centroid of their registers
+set gates {}
+foreach inst [$block getInsts] {
+  if {[is_clock_gate $inst]} {
+    lappend gates $inst
+  }
+}
+foreach gate $gates {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "clock gate [$gate getName] clocks nothing"
+  }
+  set master [$gate getMaster]
+  set x [expr {round($sum_x / $count - [$master getWidth] / 2.0)}]
+  set y [expr {round($sum_y / $count - [$master getHeight] / 2.0)}]
+  lassign [$gate getLocation] old_x old_y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  puts [format "clock gate %s: %d registers, moved %.1f um" [$gate getName] $count \
+    [microns [expr {abs($x - $old_x) + abs($y - $old_y)}]]]
+}
+detailed_placement
+
+# clk_core hub and root
+# clk_core enters at the south edge. Its root buffer stands at the port and its hub buffer at
+# the west mouth of the horizontal channel, where the buses to the partitions start.
+set engines [lmap pin $engine_pins {[$pin getInst] getBBox}]
+set middle_y [expr {[[$block getDieArea] yMax] / 2}]
+set west_x [[lindex $engines 0] xMin]
+set channel_low 0
+set channel_high [[$block getDieArea] yMax]
+foreach box $engines {
+  set west_x [expr {min($west_x, [$box xMin])}]
+  if {[$box yMax] < $middle_y} {
+    set channel_low [expr {max($channel_low, [$box yMax])}]
+  } else {
+    set channel_high [expr {min($channel_high, [$box yMin])}]
+  }
+}
+set hub [list [expr {[microns $west_x] - 6.0}] [microns [expr {($channel_low + $channel_high) / 2}]]]
+set hub_buffer [insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -net clk_core -location $hub \
+  -buffer_name clk_core_hub -net_name clk_core_hub]
+set hub_name [get_full_name $hub_buffer]
+set hub_net [[[$block findInst $hub_name] findITerm Y] getNet]
+
+proc port_root {port} {
+  lassign [[$::block findBTerm $port] getFirstPinLocation] found x y
+  set die [$::block getDieArea]
+  set x [expr {min(max($x, [$die xMin] + 2000), [$die xMax] - 2000)}]
+  set y [expr {min(max($y, [$die yMin] + 2000), [$die yMax] - 2000)}]
+  set root [insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -net $port -location [list [microns $x] [microns $y]] \
+    -buffer_name ${port}_root -net_name ${port}_root]
+  return [get_full_name $root]
+}
+set core_root [port_root clk_core]
+set trunk {}
+
+# trunk repeaters
+# evenly along the line from the root to the hub, 60 um apart or less. The fast corner does not
+# scale the trunk's wire delay down as it does the cells', so the port registers match release
+# 1.1 at SS and FF together only with a trunk of short wires. At 40, 60 and 100 um the worst
+# of the four stream groups came out 21, 16 and 23 ps from 1.1 under the estimate.
+lassign [[$block findInst $core_root] getLocation] root_x root_y
+set root_x [microns $root_x]
+set root_y [microns $root_y]
+set length [expr {abs([lindex $hub 0] - $root_x) + abs([lindex $hub 1] - $root_y)}]
+set segments [expr {int(ceil($length / 60.0))}]
+set load $hub_name
+for {set index [expr {$segments - 1}]} {$index > 0} {incr index -1} {
+  set share [expr {double($index) / $segments}]
+  set location [list [expr {$root_x + $share * ([lindex $hub 0] - $root_x)}] [expr {$root_y + $share * ([lindex $hub 1] - $root_y)}]]
+  set load [get_full_name [insert_buffer -buffer_cell [lindex $::env(CTS_BUFFERS) end] -load_pins [get_pins $load/A] \
+    -location $location -buffer_name clk_core_trunk -net_name clk_core_trunk]]
+  lappend trunk $load
+}
+puts [format "clk_core hub buffer %s at %.3f %.3f um, root %s" $hub_name {*}$hub $core_root]
+detailed_placement
+
+# clock trees
+# Each gate's subtree is built first, from the gate, and the trees from the hub and from the
+# ring's root then balance the gates by the delay behind them. Built in one run, the gated
+# subtrees had 26 to 38 buffers at fanouts of 1 to 6 and set the latency of every register.
+# The output FIFO's 16 gates each clock 129 registers that line every channel around the
+# partitions, about 300 um across, and on those subtrees the builder takes SLVT buffers.
+# With the stock skew limit of 25 ps the hub's tree held the ungated registers about 30 ps
+# later, through 40 more buffers, and took 17 more hold cells. At 80 ps they lie within 32 ps.
+set gated_nets [lmap gate $gates {[[$gate findITerm GCLK] getNet] getName}]
+set gate_buffers [concat [lrange $::env(CTS_BUFFERS) 1 end] $::env(CTS_ROOT_BUFFER)]
+clock_tree_synthesis -clk_nets $gated_nets -buf_list $gate_buffers -root_buf $::env(CTS_ROOT_BUFFER) \
+  -sink_clustering_size 24 -sink_clustering_max_diameter 80 -max_skew 80 -max_slew 70 \
+  -no_inverters -no_gate_clones
+clock_tree_synthesis -clk_nets [list [$hub_net getName] clk_ring] -buf_list $::env(CTS_BUFFERS) \
+  -root_buf $::env(CTS_ROOT_BUFFER) -max_skew 80 -max_slew 60 -no_inverters -no_gate_clones
+
+# SRAM clock pins onto the register tree
+# Each SRAM gets a buffer of its own beside its clock pin, driven from the net that feeds the
+# leaf buffer nearest the pin. Its 25 fF on a leaf net would slow that leaf's flops.
+foreach {name root} $sram_clocks {
+  set nets [list $hub_net]
+  set leaves {}
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$iterm isInputSignal]} {
+        continue
+      } elseif {[string match BUF* [$master getName]]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      } elseif {[string match SDF* [$master getName]]} {
+        lappend leaves [lindex $nets $index]
+      }
+    }
+  }
+
+  set sram [$block findInst $name]
+  set pin [$sram findITerm $::env(SRAM_CLOCK_PIN)]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best ""
+  foreach net [lsort -unique $leaves] {
+    set driver [driver_of $net]
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf of the register tree for $name"
+  }
+  set parent [[$best findITerm A] getNet]
+  $pin connect $parent
+
+  # the buffer stands in front of the pin edge
+  set box [$sram getBBox]
+  set side [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
+  set location [list [expr {[microns $pin_x] + $side * 1.0}] [microns $pin_y]]
+  insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins [get_pins $name/$::env(SRAM_CLOCK_PIN)] \
+    -location $location -buffer_name sram_clock_buffer -net_name sram_clock
+  puts [format "%s: clock beside %s, from %s" $name [$best getName] [$parent getName]]
+}
+
+# partition clock pins onto the hub
+# Each partition gets a driver at the hub and a repeater in the channel beside its clock pin.
+set repeaters [dict create]
+foreach pin $engine_pins {
+  set name [[$pin getInst] getName]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set beside [list [microns $pin_x] [lindex $hub 1]]
+  $pin connect $hub_net
+  set repeater [insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins [get_pins $name/clk_core] \
+    -location $beside -buffer_name engine_clock -net_name engine_clock]
+  set root [insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -load_pins [get_pins [get_full_name $repeater]/A] \
+    -location [list [expr {[lindex $hub 0] + 2.0}] [lindex $hub 1]] -buffer_name engine_clock_root \
+    -net_name engine_clock_root]
+  dict set repeaters $name [list [get_full_name $repeater] $beside [get_full_name $root]]
+}
+detailed_placement
+
+# constraints again, with propagated clocks and the port budgets from the tree
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+read_sdc $::env(REPAIR_SDC)
+estimate_parasitics -placement
+
+proc clock_arrival {pin scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+  if {![regexp {\(\S+ \^\) r (\S+):(\S+)} $text -> early late]} {
+    error "no rising clock arrival at [get_full_name $pin] in $scene"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# port registers
+# Inputs are followed forward to the first register and outputs back to the last, through
+# logic, as the port clock report does. Release 1.1's means are in ps at SS and FF, on its routed
+# top extracted (as that report gives them) and under this stage's placement estimate, which
+# read them 22 to 46 ps later. The stage aims at the estimate, and the difference carries
+# its own figure to the routed one.
+set port_groups {
+  load_in   clk_core in  {load_valid load_last load_data[*]}  {498.7 270.7 544.2 304.0}
+  load_out  clk_core out {load_ready}                         {500.1 271.2 546.3 305.4}
+  voxel_in  clk_core in  {vox_ready}                          {520.8 285.6 543.9 305.3}
+  voxel_out clk_core out {vox_valid vox_last vox_data[*]}     {521.3 285.8 543.9 305.3}
+  ring_in   clk_ring in  {ring_in_valid ring_in_data[*]}      {184.7 96.3 192.8 101.1}
+  ring_out  clk_ring out {ring_out_valid ring_out_data[*]}    {185.1 96.0 193.0 100.8}
+}
+set port_pins [dict create]
+foreach {group clock direction ports release} $port_groups {
+  if {$direction eq "in"} {
+    set pins [get_fanout -from [get_ports $ports] -endpoints_only]
+  } else {
+    set pins [get_fanin -to [get_ports $ports] -startpoints_only]
+  }
+  set cells {}
+  foreach pin $pins {
+    if {![get_property $pin is_port] && [string match SDF* [get_property [get_lib_cells -of_objects \
+        [get_cells -of_objects $pin]] name]]} {
+      lappend cells [get_full_name [get_cells -of_objects $pin]]
+    }
+  }
+  if {![llength $cells]} {
+    error "no register behind $group"
+  }
+  dict set port_pins $group [lmap cell [lsort -unique $cells] {get_pins $cell/CLK}]
+}
+
+proc port_mean {group scene} {
+  set times [lmap pin [dict get $::port_pins $group] {clock_arrival $pin $scene}]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# each group's mean latency less release 1.1's under the estimate, as {group {ss ff}}
+proc port_offsets {clock} {
+  set offsets {}
+  foreach {group group_clock direction ports release} $::port_groups {
+    if {$group_clock eq $clock} {
+      lappend offsets $group [list [expr {[port_mean $group ss] - [lindex $release 2]}] \
+        [expr {[port_mean $group ff] - [lindex $release 3]}]]
+    }
+  }
+  return $offsets
+}
+
+proc worst_offset {offsets} {
+  set worst 0.0
+  foreach {group errors} $offsets {
+    foreach error $errors {
+      set worst [expr {max($worst, abs($error))}]
+    }
+  }
+  return $worst
+}
+
+proc report_port_clocks {} {
+  puts [format "%-10s %5s  %-11s  %-31s  %-31s" group regs "SS range" "SS mean, 1.1, routed forecast" \
+    "FF mean, 1.1, routed forecast"]
+  foreach {group clock direction ports release} $::port_groups {
+    set fields {}
+    foreach scene {ss ff} index {0 1} {
+      set mean [port_mean $group $scene]
+      set estimated [lindex $release [expr {$index + 2}]]
+      set routed [lindex $release $index]
+      lappend fields [format "%6.1f %6.1f %6.1f (%+5.1f)" $mean $estimated [expr {$mean - $estimated + $routed}] \
+        [expr {$mean - $estimated}]]
+    }
+    set times [lmap pin [dict get $::port_pins $group] {clock_arrival $pin ss}]
+    puts [format "%-10s %5d  %5.0f %5.0f  %-31s  %-31s" $group [llength [dict get $::port_pins $group]] \
+      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] {*}$fields]
+  }
+}
+
+# trunk delay
+# The tree below the hub is shorter than release 1.1's, and the chip balances its own tree
+# against the insertion at the ports. Delay cells go in ahead of the hub, on the trunk that
+# every register shares, until the port registers' mean latency is nearest 1.1's at both
+# corners. The ring's go in ahead of its own root. Each step takes whichever of the cells
+# comes nearest; the hold buffers have the smallest share of their delay left at FF.
+set delay_cells {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
+  HB4xp67_ASAP7_75t_R}
+set ring_root [port_root clk_ring]
+set trunk_heads [dict create clk_core $hub_name clk_ring $ring_root]
+
+# a buffer out of its net: its loads go to its input net
+proc remove_buffer {name} {
+  set inst [$::block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# Earlier delay cells of the clock are taken out first, so that a second run can also shorten
+# the trunk.
+proc tune_trunk {clock} {
+  set head [dict get $::trunk_heads $clock]
+  while {[lsearch -exact $::trunk $head] >= 0} {
+    set next [[[[$::block findInst $head] findITerm Y] getNet] getITerms]
+    set next [lmap iterm $next {expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]}}]
+    set ::trunk [lsearch -all -inline -not -exact $::trunk $head]
+    remove_buffer $head
+    set head [lsearch -inline -exact [concat $::trunk $::hub_name $::ring_root] [lindex $next 0]]
+    if {$head eq ""} {
+      error "trunk of $clock: no head after the delay cells"
+    }
+  }
+  lassign [[$::block findInst $head] getLocation] x y
+  set location [list [expr {[microns $x] - 2.0}] [microns $y]]
+  set offsets [port_offsets $clock]
+  while {1} {
+    set best ""
+    foreach cell $::delay_cells {
+      begin_trial
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $head/A] -location $location \
+        -buffer_name ${clock}_trunk_delay -net_name ${clock}_trunk_delay
+      estimate_parasitics -placement
+      set trial [port_offsets $clock]
+      end_trial -undo
+      if {[worst_offset $trial] < [worst_offset $offsets] && ($best eq "" || [worst_offset $trial] < $best_offset)} {
+        set best $cell
+        set best_offset [worst_offset $trial]
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    set head [get_full_name [insert_buffer -buffer_cell $best -load_pins [get_pins $head/A] -location $location \
+      -buffer_name ${clock}_trunk_delay -net_name ${clock}_trunk_delay]]
+    lappend ::trunk $head
+    estimate_parasitics -placement
+    set offsets [port_offsets $clock]
+  }
+  dict set ::trunk_heads $clock $head
+  estimate_parasitics -placement
+  set cells [lmap name $::trunk {expr {[string match ${clock}_trunk_delay* $name] ? [[[$::block findInst $name] getMaster] getName] : [continue]}}]
+  puts [format "%s trunk delay: %s, port registers within %.1f ps of release 1.1 under the estimate" \
+    $clock [expr {[llength $cells] ? [join $cells {, }] : "none"}] [worst_offset $offsets]]
+}
+tune_trunk clk_core
+tune_trunk clk_ring
+
+# partition clock offset
+# Each partition's clock pin is set where its boundary paths have the most room. Its driver at
+# the hub takes its clock from the trunk ahead of the hub, or from the hub's output through up
+# to ten delay buffers ahead of its repeater, and the choice is kept whose worst setup slack
+# (SS) and worst hold slack (FF) over the partition's other pins are evenest. The partition's
+# own insertion delay is in its timing view. The scan paths decide, since the repair
+# constraints time them at the functional period.
+read_sdc $::env(FUNC_SDC)
+read_sdc $::env(REPAIR_SDC)
+estimate_parasitics -placement
+
+proc boundary_slack {engine} {
+  set setup INF
+  set hold INF
+  foreach pin [get_pins -of_objects [get_cells $engine]] {
+    if {[get_name $pin] ne "clk_core"} {
+      set setup [expr {min($setup, [get_property $pin slack_max])}]
+      set hold [expr {min($hold, [get_property $pin slack_min])}]
+    }
+  }
+  return [list $setup $hold]
+}
+
+# The trunk ahead of its delay cells and the hub is the earliest point near the hub. A
+# partition's driver further up the trunk, 60 um or more from the hub, slowed the trunk for
+# every register.
+set taps [list $hub_net [[[$block findInst [dict get $trunk_heads clk_core]] findITerm A] getNet]]
+
+proc engine_choices {engine root repeater beside} {
+  set choices {}
+  set input [[$::block findInst $root] findITerm A]
+  foreach tap [lreverse [lrange $::taps 1 end]] {
+    $input disconnect
+    $input connect $tap
+    estimate_parasitics -placement
+    lappend choices [list [$tap getName] 0 {*}[boundary_slack $engine]]
+  }
+  $input disconnect
+  $input connect $::hub_net
+  begin_trial
+  for {set added 0} {$added <= 10} {incr added} {
+    if {$added > 0} {
+      insert_buffer -buffer_cell [lindex $::env(CTS_BUFFERS) 0] -load_pins [get_pins $repeater/A] -location $beside \
+        -buffer_name engine_clock_delay -net_name engine_clock_delay
+    }
+    estimate_parasitics -placement
+    lappend choices [list [$::hub_net getName] $added {*}[boundary_slack $engine]]
+  }
+  end_trial -undo
+  return $choices
+}
+
+dict for {name branch} $repeaters {
+  lassign $branch repeater beside root
+  set choices [engine_choices $name $root $repeater $beside]
+  set worst [lmap choice $choices {expr {min([lindex $choice 2], [lindex $choice 3])}}]
+  lassign [lindex $choices [lsearch -exact $worst [tcl::mathfunc::max {*}$worst]]] tap added setup hold
+  set input [[$block findInst $root] findITerm A]
+  $input disconnect
+  $input connect [$block findNet $tap]
+  for {set count 0} {$count < $added} {incr count} {
+    insert_buffer -buffer_cell [lindex $::env(CTS_BUFFERS) 0] -load_pins [get_pins $repeater/A] -location $beside \
+      -buffer_name engine_clock_delay -net_name engine_clock_delay
+  }
+  estimate_parasitics -placement
+  puts [format "%s: clock from %s with %d delay buffers, pin at %.1f ps at SS, boundary slack %.1f setup, %.1f hold" \
+    $name $tap $added [clock_arrival [get_pins $name/clk_core] ss] $setup $hold]
+  puts "$name choices (tap, delays, setup, hold): [join [lmap choice $choices {format {%s %d %.0f %.0f} {*}$choice}] {; }]"
+}
+set_dont_touch [get_cells {engine_clock* sram_clock_buffer*}]
+
+# The partitions' drivers load the trunk, so the trunk delay is set again.
+tune_trunk clk_core
+set_dont_touch [get_cells [concat $hub_name $core_root $ring_root $trunk]]
+detailed_placement
+
+# scan chains by clock tree
+# Placement stitched the chains by location, before the tree put neighbours on different
+# branches. Each of the top's chains 0 to 4 keeps its flops, its first and last flop and so its
+# ports, and is stitched again in the order of the tree: leaf by leaf, and the leaves under one
+# buffer before the next, so that each link shares as much of the clock path as it can.
+
+# the next flop of a chain, through buffers and pairs of inverters, or end where the chain
+# reaches its scan_out gate or port
+proc next_in_chain {net} {
+  set start [$net getName]
+  set pending [list [list $net 0]]
+  while {[llength $pending]} {
+    lassign [lindex $pending 0] net inverted
+    set pending [lrange $pending 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        return end
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI" && !$inverted} {
+        return $inst
+      }
+      set link [regexp {^(BUF|HB)} $master]
+      set invert [regexp {^INV} $master]
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+          continue
+        }
+        if {$link || $invert} {
+          lappend pending [list [$output getNet] [expr {$invert ? !$inverted : $inverted}]]
+        } elseif {[string match AND* $master]} {
+          foreach bterm [[$output getNet] getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+              return end
+            }
+          }
+        }
+      }
+    }
+  }
+  error "scan chain broken after $start"
+}
+
+proc clock_parent {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+        return [[$inst findITerm A] getNet]
+      }
+      if {[string match ICG* $master]} {
+        return [[$inst findITerm CLK] getNet]
+      }
+    }
+  }
+  return ""
+}
+
+# Each branch is taken up where it comes nearest the last flop placed, so that the jumps between
+# branches stay short: by the distance to the branch's box, then to the centre of its flops.
+proc tree_order {net position children leaf_flops extents} {
+  set items {}
+  if {[dict exists $leaf_flops $net]} {
+    foreach inst [dict get $leaf_flops $net] {
+      lassign [$inst getLocation] x y
+      lappend items [list $inst $x $x $y $y $x $y]
+    }
+  }
+  if {[dict exists $children $net]} {
+    foreach child [dict get $children $net] {
+      lassign [dict get $extents $child] low_x high_x low_y high_y sum_x sum_y count
+      lappend items [list $child $low_x $high_x $low_y $high_y [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+  }
+  set ordered {}
+  while {[llength $items]} {
+    lassign $position x y
+    set best 0
+    set best_cost ""
+    for {set index 0} {$index < [llength $items]} {incr index} {
+      lassign [lindex $items $index] item low_x high_x low_y high_y centre_x centre_y
+      set cost [list [expr {max($low_x - $x, 0, $x - $high_x) + max($low_y - $y, 0, $y - $high_y)}] \
+        [expr {abs($centre_x - $x) + abs($centre_y - $y)}]]
+      if {$best_cost eq "" || [lindex $cost 0] < [lindex $best_cost 0]
+          || ([lindex $cost 0] == [lindex $best_cost 0] && [lindex $cost 1] < [lindex $best_cost 1])} {
+        set best $index
+        set best_cost $cost
+      }
+    }
+    set item [lindex $items $best 0]
+    set items [lreplace $items $best $best]
+    if {[dict exists $extents $item]} {
+      lassign [tree_order $item $position $children $leaf_flops $extents] branch position
+      lappend ordered {*}$branch
+    } else {
+      lappend ordered $item
+      set position [$item getLocation]
+    }
+  }
+  return [list $ordered $position]
+}
+
+proc link_lengths {flops dbu} {
+  set length 0
+  set longest 0
+  foreach from [lrange $flops 0 end-1] to [lrange $flops 1 end] {
+    lassign [$from getLocation] from_x from_y
+    lassign [$to getLocation] to_x to_y
+    set link [expr {double(abs($to_x - $from_x) + abs($to_y - $from_y)) / $dbu}]
+    set length [expr {$length + $link}]
+    set longest [expr {max($longest, $link)}]
+  }
+  return [list $length $longest]
+}
+
+# Buffers that fed a scan input alone drive nothing once it moves, and go.
+proc remove_unloaded {net} {
+  if {[llength [$net getBTerms]]} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return 0
+    }
+  }
+  set removed 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      return $removed
+    }
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    incr removed [expr {1 + [remove_unloaded $input]}]
+  }
+  odb::dbNet_destroy $net
+  return $removed
+}
+
+set scan_flop_count [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] SDF*]]
+for {set chain 0} {$chain <= 4} {incr chain} {
+  set flops {}
+  set next [next_in_chain [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+  while {$next ne "end"} {
+    lappend flops $next
+    if {[llength $flops] > $scan_flop_count} {
+      error "scan chain $chain does not reach scan_out\[$chain\]"
+    }
+    set next [next_in_chain [[$next findITerm QN] getNet]]
+  }
+
+  # the chain's part of the tree, with the box and the sum of its flops' places under each net
+  set children [dict create]
+  set leaf_flops [dict create]
+  set extents [dict create]
+  set roots {}
+  foreach inst [lrange $flops 1 end-1] {
+    lassign [$inst getLocation] x y
+    set net [[$inst findITerm CLK] getNet]
+    dict lappend leaf_flops $net $inst
+    while {1} {
+      if {[dict exists $extents $net]} {
+        lassign [dict get $extents $net] low_x high_x low_y high_y sum_x sum_y count
+        dict set extents $net [list [expr {min($low_x, $x)}] [expr {max($high_x, $x)}] [expr {min($low_y, $y)}] \
+          [expr {max($high_y, $y)}] [expr {$sum_x + $x}] [expr {$sum_y + $y}] [expr {$count + 1}]]
+      } else {
+        dict set extents $net [list $x $x $y $y $x $y 1]
+      }
+      set parent [clock_parent $net]
+      if {$parent eq "" || $parent eq "NULL"} {
+        if {$net ni $roots} {
+          lappend roots $net
+        }
+        break
+      }
+      if {![dict exists $children $parent] || $net ni [dict get $children $parent]} {
+        dict lappend children $parent $net
+      }
+      set net $parent
+    }
+  }
+  if {[llength $roots] != 1} {
+    error "scan chain $chain: flops under [llength $roots] clock roots"
+  }
+  set first [lindex $flops 0]
+  set last [lindex $flops end]
+  lassign [tree_order [lindex $roots 0] [$first getLocation] $children $leaf_flops $extents] interior
+  set ordered [list $first {*}$interior $last]
+  if {[llength $ordered] != [llength $flops]} {
+    error "scan chain $chain: [llength $ordered] flops ordered of [llength $flops]"
+  }
+
+  set freed {}
+  set previous [[[lindex $ordered 0] findITerm QN] getNet]
+  foreach inst [lrange $ordered 1 end] {
+    set si [$inst findITerm SI]
+    if {[$si getNet] ne $previous} {
+      lappend freed [$si getNet]
+      $si disconnect
+      $si connect $previous
+    }
+    set previous [[$inst findITerm QN] getNet]
+  }
+  set removed 0
+  foreach net [lsort -unique $freed] {
+    incr removed [remove_unloaded $net]
+  }
+  lassign [link_lengths $flops $dbu] placed_length placed_longest
+  lassign [link_lengths $ordered $dbu] length longest
+  puts [format "scan chain %d: %d flops on %d clock leaves, %d links moved, %d buffers removed, links %.0f um (placed %.0f um), longest %.1f um (placed %.1f um)" \
+    $chain [llength $flops] [dict size $leaf_flops] [llength $freed] $removed $length $placed_length $longest $placed_longest]
+}
+
+# port budgets from the final tree
+read_sdc $::env(FUNC_SDC)
+read_sdc $::env(REPAIR_SDC)
+estimate_parasitics -placement
+
+# timing repair
+# setup at both slow corners, hold at FF with the partitions' fast views
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# figures
+# clock cells by clock and part of the tree, and their cells
+proc clock_cells {} {
+  set cells [dict create]
+  set masters [dict create]
+  foreach port {clk_core clk_ring} {
+    set pending [list [list [[$::block findBTerm $port] getNet] trunk]]
+    while {[llength $pending]} {
+      lassign [lindex $pending 0] net part
+      set pending [lrange $pending 1 end]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB|ICG)} $master]} {
+          continue
+        }
+        set next $part
+        if {[string match ICG* $master]} {
+          lappend pending [list [[$inst findITerm GCLK] getNet] "gated subtrees"]
+          continue
+        }
+        if {[$inst getName] eq $::hub_name} {
+          set next "hub tree"
+        } elseif {[string match sram_clock_buffer* [$inst getName]]} {
+          set next SRAMs
+        } elseif {[string match engine_clock* [$inst getName]]} {
+          set next partitions
+        } elseif {$port eq "clk_ring" && $part eq "trunk" && [$inst getName] ni [list $::ring_root] &&
+            ![string match clk_ring_trunk* [$inst getName]]} {
+          set next "ring tree"
+        }
+        dict incr cells "$port $next"
+        dict incr masters $master
+        lappend pending [list [[$inst findITerm Y] getNet] $next]
+      }
+    }
+  }
+  dict for {part count} $cells {
+    puts [format "clock buffers %-26s %4d" $part $count]
+  }
+  puts "clock buffers [tcl::mathop::+ {*}[dict values $cells]]: [join [lmap {master count} [lsort -stride 2 $masters] {format "%d %s" $count $master}] {, }]"
+}
+
+# clock sinks by group: the unit behind a gate, or the clock itself for ungated registers
+proc clock_sinks {} {
+  set groups [dict create]
+  foreach port {clk_core clk_ring} {
+    set pending [list [list [[$::block findBTerm $port] getNet] ""]]
+    while {[llength $pending]} {
+      lassign [lindex $pending 0] net gate
+      set pending [lrange $pending 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV|HB)} $master]} {
+          lappend pending [list [[$inst findITerm Y] getNet] $gate]
+        } elseif {[string match ICG* $master]} {
+          lappend pending [list [[$inst findITerm GCLK] getNet] [$inst getName]]
+        } elseif {[string match fakeram* $master]} {
+          dict lappend groups "$port SRAMs" [pin_name $iterm]
+        } elseif {$master eq "view_engine"} {
+          dict lappend groups "$port partition pins" [pin_name $iterm]
+        } elseif {$gate eq ""} {
+          dict lappend groups "$port ungated" [pin_name $iterm]
+        } else {
+          dict lappend groups "$port behind [lindex [split $gate .] 0] gates" [pin_name $iterm]
+        }
+      }
+    }
+  }
+  return $groups
+}
+
+# insertion at each group's clock pins, from the port and from the hub's output, min mean max
+proc report_insertion {} {
+  set hub [dict create]
+  foreach scene {ss ff} {
+    dict set hub $scene [clock_arrival [get_pins $::hub_name/Y] $scene]
+  }
+  puts [format "%-32s %5s  %-17s  %-17s  %-17s  %-17s" group pins "SS from port" "SS from hub" "FF from port" \
+    "FF from hub"]
+  dict for {group pins} [clock_sinks] {
+    set fields {}
+    foreach scene {ss ff} {
+      set times [lmap pin $pins {clock_arrival [get_pins $pin] $scene}]
+      set low [tcl::mathfunc::min {*}$times]
+      set high [tcl::mathfunc::max {*}$times]
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      lappend fields [format "%5.0f %5.0f %5.0f" $low $mean $high]
+      if {[string match clk_core* $group]} {
+        set offset [dict get $hub $scene]
+        lappend fields [format "%5.0f %5.0f %5.0f" [expr {$low - $offset}] [expr {$mean - $offset}] \
+          [expr {$high - $offset}]]
+      } else {
+        lappend fields "    -     -     -"
+      }
+    }
+    puts [format "%-32s %5d  %-17s  %-17s  %-17s  %-17s" $group [llength $pins] {*}$fields]
+  }
+}
+
+clock_cells
+report_insertion
+report_port_clocks
+source scripts/hold_cells.tcl
+report_worst_slack -max
+report_worst_slack -min
+report_clock_skew
+
+save_design 6_cts
