@@ -7,6 +7,8 @@ set_wire_parasitics $::env(CLOCK_WIRE_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 set_opt_config -keep_sizing_vt 0
+source flow/lp/common/clock_gates.tcl
+source flow/lp/common/restitch.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -28,10 +30,6 @@ proc driver_of {net} {
   return ""
 }
 
-proc is_clock_gate {inst} {
-  string match ICG* [[$inst getMaster] getName]
-}
-
 # SRAM and partition clock pins off the tree
 # The SRAMs go back on the register tree once it is built, and the partitions on the hub.
 set sram_clocks [dict create]
@@ -50,37 +48,13 @@ foreach inst [$block getInsts] {
 }
 
 # clock gates to the centroid of their registers
+place_clock_gates
 set gates {}
 foreach inst [$block getInsts] {
   if {[is_clock_gate $inst]} {
     lappend gates $inst
   }
 }
-foreach gate $gates {
-  set sum_x 0.0
-  set sum_y 0.0
-  set count 0
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-      incr count
-    }
-  }
-  if {$count == 0} {
-    error "clock gate [$gate getName] clocks nothing"
-  }
-  set master [$gate getMaster]
-  set x [expr {round($sum_x / $count - [$master getWidth] / 2.0)}]
-  set y [expr {round($sum_y / $count - [$master getHeight] / 2.0)}]
-  lassign [$gate getLocation] old_x old_y
-  $gate setLocation $x $y
-  $gate setPlacementStatus PLACED
-  puts [format "clock gate %s: %d registers, moved %.1f um" [$gate getName] $count \
-    [microns [expr {abs($x - $old_x) + abs($y - $old_y)}]]]
-}
-detailed_placement
 
 # clk_core hub and root
 # clk_core enters at the south edge. Its root buffer stands at the port and its hub buffer at
@@ -463,21 +437,38 @@ detailed_placement
 
 # scan chains by clock tree
 # Placement stitched the chains by location, before the tree put neighbours on different
-# branches. Each of the top's chains 0 to 4 keeps its flops, its first and last flop and so its
-# ports, and is stitched again in the order of the tree: leaf by leaf, and the leaves under one
-# buffer before the next, so that each link shares as much of the clock path as it can.
+# branches. The top's chains 0 to 4 end on the scan_out gates, which the shared trace does not
+# pass, so the top traces its chains with this version, which takes a gate that drives the
+# chain's scan_out port as the end.
+proc drives_port {inst port} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach bterm [[$iterm getNet] getBTerms] {
+        if {[$bterm getName] eq $port} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
 
-# the next flop of a chain, through buffers and pairs of inverters, or end where the chain
-# reaches its scan_out gate or port
-proc next_in_chain {net} {
+proc next_in_chain {net port} {
   set start [$net getName]
   set pending [list [list $net 0]]
+  set seen {}
   while {[llength $pending]} {
     lassign [lindex $pending 0] net inverted
     set pending [lrange $pending 1 end]
-    foreach bterm [$net getBTerms] {
-      if {[string match scan_out* [$bterm getName]]} {
-        return end
+    if {"[$net getName] $inverted" in $seen} {
+      continue
+    }
+    lappend seen "[$net getName] $inverted"
+    if {!$inverted} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $port} {
+          return end
+        }
       }
     }
     foreach iterm [$net getITerms] {
@@ -485,24 +476,28 @@ proc next_in_chain {net} {
         continue
       }
       set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI" && !$inverted} {
-        return $inst
-      }
-      set link [regexp {^(BUF|HB)} $master]
-      set invert [regexp {^INV} $master]
-      foreach output [$inst getITerms] {
-        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
-          continue
+      if {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "SI"} {
+        if {!$inverted} {
+          return $inst
         }
-        if {$link || $invert} {
-          lappend pending [list [$output getNet] [expr {$invert ? !$inverted : $inverted}]]
-        } elseif {[string match AND* $master]} {
-          foreach bterm [[$output getNet] getBTerms] {
-            if {[string match scan_out* [$bterm getName]]} {
-              return end
-            }
-          }
+        continue
+      }
+      if {[[$inst getMaster] isBlock]} {
+        if {!$inverted && [string match scan_in* [[$iterm getMTerm] getName]]} {
+          return [list block $inst]
+        }
+        continue
+      }
+      set kind [scan_link_cell $inst]
+      if {$kind eq ""} {
+        if {!$inverted && [drives_port $inst $port]} {
+          return end
+        }
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [list [$output getNet] [expr {$kind eq "inverter" ? !$inverted : $inverted}]]
         }
       }
     }
@@ -510,175 +505,18 @@ proc next_in_chain {net} {
   error "scan chain broken after $start"
 }
 
-proc clock_parent {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-        return [[$inst findITerm A] getNet]
-      }
-      if {[string match ICG* $master]} {
-        return [[$inst findITerm CLK] getNet]
-      }
-    }
+# The scan_out gates of release 1.1 must still drive the ports afterwards.
+set port_drivers [dict create]
+foreach bterm [$block getBTerms] {
+  if {[string match scan_out* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+    dict set port_drivers [$bterm getName] [driver_of [$bterm getNet]]
   }
-  return ""
 }
-
-# Each branch is taken up where it comes nearest the last flop placed, so that the jumps between
-# branches stay short: by the distance to the branch's box, then to the centre of its flops.
-proc tree_order {net position children leaf_flops extents} {
-  set items {}
-  if {[dict exists $leaf_flops $net]} {
-    foreach inst [dict get $leaf_flops $net] {
-      lassign [$inst getLocation] x y
-      lappend items [list $inst $x $x $y $y $x $y]
-    }
+restitch_scan_chains *first_stage*
+dict for {port driver} $port_drivers {
+  if {[driver_of [[$block findBTerm $port] getNet]] ne $driver} {
+    error "$port lost its driver [$driver getName] in the restitch"
   }
-  if {[dict exists $children $net]} {
-    foreach child [dict get $children $net] {
-      lassign [dict get $extents $child] low_x high_x low_y high_y sum_x sum_y count
-      lappend items [list $child $low_x $high_x $low_y $high_y [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-    }
-  }
-  set ordered {}
-  while {[llength $items]} {
-    lassign $position x y
-    set best 0
-    set best_cost ""
-    for {set index 0} {$index < [llength $items]} {incr index} {
-      lassign [lindex $items $index] item low_x high_x low_y high_y centre_x centre_y
-      set cost [list [expr {max($low_x - $x, 0, $x - $high_x) + max($low_y - $y, 0, $y - $high_y)}] \
-        [expr {abs($centre_x - $x) + abs($centre_y - $y)}]]
-      if {$best_cost eq "" || [lindex $cost 0] < [lindex $best_cost 0]
-          || ([lindex $cost 0] == [lindex $best_cost 0] && [lindex $cost 1] < [lindex $best_cost 1])} {
-        set best $index
-        set best_cost $cost
-      }
-    }
-    set item [lindex $items $best 0]
-    set items [lreplace $items $best $best]
-    if {[dict exists $extents $item]} {
-      lassign [tree_order $item $position $children $leaf_flops $extents] branch position
-      lappend ordered {*}$branch
-    } else {
-      lappend ordered $item
-      set position [$item getLocation]
-    }
-  }
-  return [list $ordered $position]
-}
-
-proc link_lengths {flops dbu} {
-  set length 0
-  set longest 0
-  foreach from [lrange $flops 0 end-1] to [lrange $flops 1 end] {
-    lassign [$from getLocation] from_x from_y
-    lassign [$to getLocation] to_x to_y
-    set link [expr {double(abs($to_x - $from_x) + abs($to_y - $from_y)) / $dbu}]
-    set length [expr {$length + $link}]
-    set longest [expr {max($longest, $link)}]
-  }
-  return [list $length $longest]
-}
-
-# Buffers that fed a scan input alone drive nothing once it moves, and go.
-proc remove_unloaded {net} {
-  if {[llength [$net getBTerms]]} {
-    return 0
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      return 0
-    }
-  }
-  set removed 0
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-      return $removed
-    }
-    set input [[$inst findITerm A] getNet]
-    odb::dbInst_destroy $inst
-    incr removed [expr {1 + [remove_unloaded $input]}]
-  }
-  odb::dbNet_destroy $net
-  return $removed
-}
-
-set scan_flop_count [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] SDF*]]
-for {set chain 0} {$chain <= 4} {incr chain} {
-  set flops {}
-  set next [next_in_chain [[$block findBTerm "scan_in\[$chain\]"] getNet]]
-  while {$next ne "end"} {
-    lappend flops $next
-    if {[llength $flops] > $scan_flop_count} {
-      error "scan chain $chain does not reach scan_out\[$chain\]"
-    }
-    set next [next_in_chain [[$next findITerm QN] getNet]]
-  }
-
-  # the chain's part of the tree, with the box and the sum of its flops' places under each net
-  set children [dict create]
-  set leaf_flops [dict create]
-  set extents [dict create]
-  set roots {}
-  foreach inst [lrange $flops 1 end-1] {
-    lassign [$inst getLocation] x y
-    set net [[$inst findITerm CLK] getNet]
-    dict lappend leaf_flops $net $inst
-    while {1} {
-      if {[dict exists $extents $net]} {
-        lassign [dict get $extents $net] low_x high_x low_y high_y sum_x sum_y count
-        dict set extents $net [list [expr {min($low_x, $x)}] [expr {max($high_x, $x)}] [expr {min($low_y, $y)}] \
-          [expr {max($high_y, $y)}] [expr {$sum_x + $x}] [expr {$sum_y + $y}] [expr {$count + 1}]]
-      } else {
-        dict set extents $net [list $x $x $y $y $x $y 1]
-      }
-      set parent [clock_parent $net]
-      if {$parent eq "" || $parent eq "NULL"} {
-        if {$net ni $roots} {
-          lappend roots $net
-        }
-        break
-      }
-      if {![dict exists $children $parent] || $net ni [dict get $children $parent]} {
-        dict lappend children $parent $net
-      }
-      set net $parent
-    }
-  }
-  if {[llength $roots] != 1} {
-    error "scan chain $chain: flops under [llength $roots] clock roots"
-  }
-  set first [lindex $flops 0]
-  set last [lindex $flops end]
-  lassign [tree_order [lindex $roots 0] [$first getLocation] $children $leaf_flops $extents] interior
-  set ordered [list $first {*}$interior $last]
-  if {[llength $ordered] != [llength $flops]} {
-    error "scan chain $chain: [llength $ordered] flops ordered of [llength $flops]"
-  }
-
-  set freed {}
-  set previous [[[lindex $ordered 0] findITerm QN] getNet]
-  foreach inst [lrange $ordered 1 end] {
-    set si [$inst findITerm SI]
-    if {[$si getNet] ne $previous} {
-      lappend freed [$si getNet]
-      $si disconnect
-      $si connect $previous
-    }
-    set previous [[$inst findITerm QN] getNet]
-  }
-  set removed 0
-  foreach net [lsort -unique $freed] {
-    incr removed [remove_unloaded $net]
-  }
-  lassign [link_lengths $flops $dbu] placed_length placed_longest
-  lassign [link_lengths $ordered $dbu] length longest
-  puts [format "scan chain %d: %d flops on %d clock leaves, %d links moved, %d buffers removed, links %.0f um (placed %.0f um), longest %.1f um (placed %.1f um)" \
-    $chain [llength $flops] [dict size $leaf_flops] [llength $freed] $removed $length $placed_length $longest $placed_longest]
 }
 
 # port budgets from the final tree
