@@ -95,3 +95,21 @@ view_engine_eco,setup_slack_ns,0.031188
 view_engine_eco,synth_cells,28271
 view_engine_eco,timed_endpoints,23627
 view_engine_eco,wire_length_um,159769
+view_engine_lp,bench_cycles,35186
+view_engine_lp,bench_cycles_per_voxel,2
+view_engine_lp,bench_first_voxel_cycles,52
+view_engine_lp,bench_steady_end_ns,32472.2
+view_engine_lp,bench_steady_start_ns,9419.86
+view_engine_lp,bench_updates_per_cycle,2
+view_engine_lp,cell_area_um2,4156.76
+view_engine_lp,core_area_um2,12658
+view_engine_lp,die_area_um2,13155.5
+view_engine_lp,excepted_endpoints,0
+view_engine_lp,exceptions,1
+view_engine_lp,hold_slack_ns,0.011775
+view_engine_lp,period_ns,0.9375
+view_engine_lp,power_mw,47.4448
+view_engine_lp,setup_slack_ns,0.031516
+view_engine_lp,synth_cells,26259
+view_engine_lp,timed_endpoints,23627
+view_engine_lp,wire_length_um,153984
