@@ -34,13 +34,28 @@ on the kit update's routed top: every `scan_out` bit is 0 while `scan_en` is
 folder, rebuilt both kits' designs and the functional ECO and gave SIGNOFF
 PASS for all five configurations as release runs, with every own check
 passing, the four-state run on the routed netlists included, in 3 h 0 min 35 s
-(`runs/signoff/release.txt`). `signoff/pending` is empty.
+(`runs/signoff/release.txt`). `signoff/pending` was empty at that release.
+
+Release 1.2, a power recovery of both levels on the updated kit, is being built
+in `build/lp` (`make DESIGN=X lp-TARGET`, `make lp-signoff`, configurations
+`view_engine_lp` and `palani_bp_lp`; plan in the specification, section "Clock
+trees and workload power", and design review R14 to R28). The 1.2 partition is
+signed off whole at 89f820b on every check but its power goal: 47.44 mW against
+the goal of 43.7 mW (1.1: 48.59 mW), with 870 hold cells (1,916) and 184 clock
+buffers (294), run record *Release 1.2 partition*. That goal stands in
+`signoff/pending` after two attempts. The SRAMs take 33.6 mW of the partition
+and 33.1 mW of the top's own power as sign-off counts them, so both 10% goals
+need a third or more of the rest, which layout alone is not expected to reach
+(run record *Power of release 1.1*). The 1.2 top is not routed yet: its new
+tree stage misses setup at global route (-124 ps against the bound of -90 ps)
+on the partitions' scan input paths, and no 1.2 top figure is signed off.
 
 Releases are named by commit (`doc/releases.rst`), since tags do not travel
 with the branch.
 
 The machine's `signoff` command is the project's sign-off; only its SIGNOFF
-PASS counts as signed off. `signoff/pending` is empty, and no item is waived.
+PASS counts as signed off. `signoff/pending` holds the 1.2 partition's power
+goal alone, and no item is waived.
 
 RTL freeze: the RTL is frozen at commit 9867681. From there on, an RTL change
 needs a reason from a report, a review or a failing test, written in its
@@ -124,7 +139,7 @@ target, and a stage runs again only when the content of its inputs changes.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design descriptions, bench, coverage and mutants of the patched RTL (release 1.1) and its four-state run, lock, descriptions and bench of the frozen RTL; both levels through placement with the floorplan checks, equivalence and early sign-off |
+| `make ci` | the test command: lock, design descriptions, bench, coverage and mutants of the patched RTL (release 1.1) and its four-state run, lock, descriptions and bench of the frozen RTL; both levels through placement with the floorplan checks, equivalence and early sign-off; the release 1.2 partition through placement with its comparison against the 1.1 floorplan and the planted faults of that comparison, equivalence and early sign-off |
 | `make DESIGN=view_engine gds views` | the partition from RTL to GDS and its timing views for the top |
 | `make DESIGN=palani_bp gds` | the top from RTL to GDS, on the partition's views |
 | `make DESIGN=palani_bp report STAGE=8_final` | slack, area, SLVT share, banned cells and drop estimate of a stage |
@@ -135,10 +150,12 @@ target, and a stage runs again only when the content of its inputs changes.
 | `make eco-outputs-signoff` | that ECO with its target check, floorplan check, equivalence, scan shift, four-state runs, flat timing and a whole sign-off run |
 | `make DESIGN=view_engine scan-shift` | a shift through every scan chain of the final netlist |
 | `scripts/run_bench.sh` | the eleven testbench runs on the RTL |
-| `make signoff` | both levels from RTL to GDS with every own check and a recorded whole sign-off run each, then the kit update by ECO at both levels with the same, then the functional ECO at the outputs with the same, then `make handoff` |
+| `make signoff` | both levels from RTL to GDS with every own check and a recorded whole sign-off run each, then the kit update by ECO at both levels with the same, then the functional ECO at the outputs with the same, then release 1.2 (`make lp-signoff`), then `make handoff` |
 | `make kit` | the kit update applied to a copy of the installed platform in `build/kit/` |
 | `make DESIGN=view_engine eco` | the ECO of a level on its frozen database, on the updated kit, ending with the ECO's target check |
-| `make handoff` | the hand-off views of both levels on both kits in `build/handoff/` (see `doc/integration.rst`) |
+| `make handoff` | the hand-off views of both levels on both kits in `build/handoff/` (see `doc/integration.rst`), release 1.2's in `build/handoff/lp` |
+| `make DESIGN=view_engine lp-checks` | a release 1.2 level to GDS in `build/lp` with its views, floorplan comparison against 1.1, SLVT, equivalence of the finished netlist and scan shift (the top adds four states, flat timing and port clocks) |
+| `make lp-signoff` | both 1.2 levels with those checks and a whole sign-off run each |
 | `signoff run signoff/view_engine.toml` | sign-off of a level (the partition first, since the top reads its views); `signoff/*_eco.toml` for the ECO'd levels |
 
 `build/` holds every result and is never committed.
