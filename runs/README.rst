@@ -374,3 +374,6 @@ Records
      - release 1.1's power by group and cell class, clock trees and hold cells; the 1.2 goals
        need 33% of the partition's and 43% of the top's power outside the SRAMs, more than
        layout can recover
+   * - ``lp_partition.rst``
+     - the release 1.2 partition: tree, restitch and recovery, and two whole sign-off runs
+       (47.44 mW against the goal of 43.7 mW, every other check passing)
