@@ -113,10 +113,11 @@ detailed_placement
 
 # clock trees
 # Each gate's subtree is built first, from the gate, and the trees from the hub and from the
-# ring's root then balance the gates by the delay behind them. Built in one run, the gated
+# ring's port then balance the gates by the delay behind them. Built in one run, the gated
 # subtrees had 26 to 38 buffers at fanouts of 1 to 6 and set the latency of every register.
 # The output FIFO's 16 gates each clock 129 registers that line every channel around the
-# partitions, about 300 um across, and on those subtrees the builder takes SLVT buffers.
+# partitions, about 300 um across, and on those subtrees the builder takes SLVT buffers
+# (about 450, some 40 uW of leakage at TT), which keep them within 330 ps of the hub.
 # With the stock skew limit of 25 ps the hub's tree held the ungated registers about 30 ps
 # later, through 40 more buffers, and took 17 more hold cells. At 80 ps they lie within 32 ps.
 set gated_nets [lmap gate $gates {[[$gate findITerm GCLK] getNet] getName}]
@@ -207,17 +208,20 @@ proc clock_arrival {pin scene} {
 
 # port registers
 # Inputs are followed forward to the first register and outputs back to the last, through
-# logic, as the port clock report does. Release 1.1's means are in ps at SS and FF, on its routed
-# top extracted (as that report gives them) and under this stage's placement estimate, which
-# read them 22 to 46 ps later. The stage aims at the estimate, and the difference carries
-# its own figure to the routed one.
+# logic, as the port clock report does. Each group holds release 1.1's mean latency in ps at SS
+# and FF, routed and extracted (that report on its top), and how much later this stage's
+# placement estimate reads the group than extraction after routing. 1.1's tree read 22 to 46 ps
+# later. The figures here are the mean of three routings of this stage on the 1.2 placement by
+# the flow's route stage, at b17eba0 and with earlier figures in place, in which the mean over
+# all stream port registers came out 33, 43 and 53 ps earlier than estimated: the routed clock
+# varies by about 10 ps from one routing to the next.
 set port_groups {
-  load_in   clk_core in  {load_valid load_last load_data[*]}  {498.7 270.7 544.2 304.0}
-  load_out  clk_core out {load_ready}                         {500.1 271.2 546.3 305.4}
-  voxel_in  clk_core in  {vox_ready}                          {520.8 285.6 543.9 305.3}
-  voxel_out clk_core out {vox_valid vox_last vox_data[*]}     {521.3 285.8 543.9 305.3}
-  ring_in   clk_ring in  {ring_in_valid ring_in_data[*]}      {184.7 96.3 192.8 101.1}
-  ring_out  clk_ring out {ring_out_valid ring_out_data[*]}    {185.1 96.0 193.0 100.8}
+  load_in   clk_core in  {load_valid load_last load_data[*]}  {498.7 270.7 64.9 55.5}
+  load_out  clk_core out {load_ready}                         {500.1 271.2 68.8 56.7}
+  voxel_in  clk_core in  {vox_ready}                          {520.8 285.6 31.6 29.0}
+  voxel_out clk_core out {vox_valid vox_last vox_data[*]}     {521.3 285.8 30.1 27.9}
+  ring_in   clk_ring in  {ring_in_valid ring_in_data[*]}      {184.7 96.3 4.9 3.6}
+  ring_out  clk_ring out {ring_out_valid ring_out_data[*]}    {185.1 96.0 5.2 3.9}
 }
 set port_pins [dict create]
 foreach {group clock direction ports release} $port_groups {
@@ -244,51 +248,54 @@ proc port_mean {group scene} {
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
-# each group's mean latency less release 1.1's under the estimate, as {group {ss ff}}
+# The mean latency over all the port registers of a clock is held to release 1.1's: each
+# group's routed mean as the estimate foretells it, weighted by its registers, less 1.1's
+# weighted the same. Returns {ss ff}.
 proc port_offsets {clock} {
-  set offsets {}
+  set count 0
+  set sums {0.0 0.0}
   foreach {group group_clock direction ports release} $::port_groups {
     if {$group_clock eq $clock} {
-      lappend offsets $group [list [expr {[port_mean $group ss] - [lindex $release 2]}] \
-        [expr {[port_mean $group ff] - [lindex $release 3]}]]
+      lassign $release routed_ss routed_ff late_ss late_ff
+      set weight [llength [dict get $::port_pins $group]]
+      set sums [list [expr {[lindex $sums 0] + $weight * ([port_mean $group ss] - $late_ss - $routed_ss)}] \
+        [expr {[lindex $sums 1] + $weight * ([port_mean $group ff] - $late_ff - $routed_ff)}]]
+      incr count $weight
     }
   }
-  return $offsets
+  return [lmap sum $sums {expr {$sum / $count}}]
 }
 
 proc worst_offset {offsets} {
-  set worst 0.0
-  foreach {group errors} $offsets {
-    foreach error $errors {
-      set worst [expr {max($worst, abs($error))}]
-    }
-  }
-  return $worst
+  return [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]]
 }
 
 proc report_port_clocks {} {
-  puts [format "%-10s %5s  %-11s  %-31s  %-31s" group regs "SS range" "SS mean, 1.1, routed forecast" \
-    "FF mean, 1.1, routed forecast"]
+  puts [format "%-10s %5s  %-11s  %-26s  %-26s" group regs "SS range" "SS mean, routed, 1.1" \
+    "FF mean, routed, 1.1"]
   foreach {group clock direction ports release} $::port_groups {
     set fields {}
-    foreach scene {ss ff} index {0 1} {
+    foreach scene {ss ff} routed [lrange $release 0 1] late [lrange $release 2 3] {
       set mean [port_mean $group $scene]
-      set estimated [lindex $release [expr {$index + 2}]]
-      set routed [lindex $release $index]
-      lappend fields [format "%6.1f %6.1f %6.1f (%+5.1f)" $mean $estimated [expr {$mean - $estimated + $routed}] \
-        [expr {$mean - $estimated}]]
+      lappend fields [format "%6.1f %6.1f %6.1f (%+5.1f)" $mean [expr {$mean - $late}] $routed \
+        [expr {$mean - $late - $routed}]]
     }
     set times [lmap pin [dict get $::port_pins $group] {clock_arrival $pin ss}]
-    puts [format "%-10s %5d  %5.0f %5.0f  %-31s  %-31s" $group [llength [dict get $::port_pins $group]] \
+    puts [format "%-10s %5d  %5.0f %5.0f  %-26s  %-26s" $group [llength [dict get $::port_pins $group]] \
       [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] {*}$fields]
+  }
+  foreach clock {clk_core clk_ring} {
+    puts [format "%s port registers together: %+.1f ps at SS, %+.1f ps at FF from release 1.1, routed as the estimate foretells" \
+      $clock {*}[port_offsets $clock]]
   }
 }
 
 # trunk delay
 # The tree below the hub is shorter than release 1.1's, and the chip balances its own tree
 # against the insertion at the ports. Delay cells go in ahead of the hub, on the trunk that
-# every register shares, until the port registers' mean latency is nearest 1.1's at both
-# corners. The ring's go in ahead of its own root. Each step takes whichever of the cells
+# every register shares, until the mean latency of the port registers is nearest 1.1's at both
+# corners. The groups' own means spread by about 50 ps at SS, against 22 in 1.1, which the
+# trunk cannot even out. The ring's go in ahead of its own root. Each step takes whichever of the cells
 # comes nearest; the hold buffers have the smallest share of their delay left at FF.
 set delay_cells {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
   HB4xp67_ASAP7_75t_R}
@@ -353,7 +360,7 @@ proc tune_trunk {clock} {
   dict set ::trunk_heads $clock $head
   estimate_parasitics -placement
   set cells [lmap name $::trunk {expr {[string match ${clock}_trunk_delay* $name] ? [[[$::block findInst $name] getMaster] getName] : [continue]}}]
-  puts [format "%s trunk delay: %s, port registers within %.1f ps of release 1.1 under the estimate" \
+  puts [format "%s trunk delay: %s, port registers' mean within %.1f ps of release 1.1, routed as the estimate foretells" \
     $clock [expr {[llength $cells] ? [join $cells {, }] : "none"}] [worst_offset $offsets]]
 }
 tune_trunk clk_core
@@ -382,22 +389,30 @@ proc boundary_slack {engine} {
   return [list $setup $hold]
 }
 
-# The trunk ahead of its delay cells and the hub is the earliest point near the hub. A
-# partition's driver further up the trunk, 60 um or more from the hub, slowed the trunk for
-# every register.
-set taps [list $hub_net [[[$block findInst [dict get $trunk_heads clk_core]] findITerm A] getNet]]
+# Taps: the hub's output, and the trunk ahead of its delay cells and the hub. A driver that
+# tapped a trunk repeater further up, standing beside it, came 10 to 50 ps worse for every
+# partition, since the wire from there to the channel is longer, and at the hub on that net it
+# slowed the trunk for every register.
+set root_place [list [expr {[lindex $hub 0] + 2.0}] [lindex $hub 1]]
+set taps [list [list $hub_net $root_place] \
+  [list [[[$block findInst [dict get $trunk_heads clk_core]] findITerm A] getNet] $root_place]]
+
+proc move_root {root net place} {
+  set inst [$::block findInst $root]
+  set input [$inst findITerm A]
+  $input disconnect
+  $input connect $net
+  $inst setLocation [expr {round([lindex $place 0] * $::dbu)}] [expr {round([lindex $place 1] * $::dbu)}]
+}
 
 proc engine_choices {engine root repeater beside} {
   set choices {}
-  set input [[$::block findInst $root] findITerm A]
-  foreach tap [lreverse [lrange $::taps 1 end]] {
-    $input disconnect
-    $input connect $tap
+  foreach tap [lrange $::taps 1 end] {
+    move_root $root {*}$tap
     estimate_parasitics -placement
-    lappend choices [list [$tap getName] 0 {*}[boundary_slack $engine]]
+    lappend choices [list [[lindex $tap 0] getName] 0 {*}[boundary_slack $engine]]
   }
-  $input disconnect
-  $input connect $::hub_net
+  move_root $root {*}[lindex $::taps 0]
   begin_trial
   for {set added 0} {$added <= 10} {incr added} {
     if {$added > 0} {
@@ -416,9 +431,11 @@ dict for {name branch} $repeaters {
   set choices [engine_choices $name $root $repeater $beside]
   set worst [lmap choice $choices {expr {min([lindex $choice 2], [lindex $choice 3])}}]
   lassign [lindex $choices [lsearch -exact $worst [tcl::mathfunc::max {*}$worst]]] tap added setup hold
-  set input [[$block findInst $root] findITerm A]
-  $input disconnect
-  $input connect [$block findNet $tap]
+  foreach entry $taps {
+    if {[[lindex $entry 0] getName] eq $tap} {
+      move_root $root {*}$entry
+    }
+  }
   for {set count 0} {$count < $added} {incr count} {
     insert_buffer -buffer_cell [lindex $::env(CTS_BUFFERS) 0] -load_pins [get_pins $repeater/A] -location $beside \
       -buffer_name engine_clock_delay -net_name engine_clock_delay
