@@ -211,15 +211,15 @@ proc clock_arrival {pin scene} {
 # logic, as the port clock report does. Each group holds release 1.1's mean latency in ps at SS
 # and FF, routed and extracted (that report on its top), and how much later this stage's
 # placement estimate reads the group than extraction after routing. 1.1's tree read 22 to 46 ps
-# later. The figures here are the mean of three routings of this stage on the 1.2 placement by
-# the flow's route stage, at b17eba0 and with earlier figures in place, in which the mean over
-# all stream port registers came out 33, 43 and 53 ps earlier than estimated: the routed clock
-# varies by about 10 ps from one routing to the next.
+# later. The figures here are from the routing of this stage at f06d62d on the 1.2 placement by
+# the flow's route stage. Three routings of earlier states of the stage read the mean over all
+# stream port registers 33, 43 and 53 ps earlier than estimated, so the routed clock can still
+# come out about 10 ps off.
 set port_groups {
-  load_in   clk_core in  {load_valid load_last load_data[*]}  {498.7 270.7 64.9 55.5}
-  load_out  clk_core out {load_ready}                         {500.1 271.2 68.8 56.7}
-  voxel_in  clk_core in  {vox_ready}                          {520.8 285.6 31.6 29.0}
-  voxel_out clk_core out {vox_valid vox_last vox_data[*]}     {521.3 285.8 30.1 27.9}
+  load_in   clk_core in  {load_valid load_last load_data[*]}  {498.7 270.7 73.1 62.3}
+  load_out  clk_core out {load_ready}                         {500.1 271.2 77.4 63.3}
+  voxel_in  clk_core in  {vox_ready}                          {520.8 285.6 42.4 37.7}
+  voxel_out clk_core out {vox_valid vox_last vox_data[*]}     {521.3 285.8 41.0 36.7}
   ring_in   clk_ring in  {ring_in_valid ring_in_data[*]}      {184.7 96.3 4.9 3.6}
   ring_out  clk_ring out {ring_out_valid ring_out_data[*]}    {185.1 96.0 5.2 3.9}
 }
