@@ -93,8 +93,8 @@ set trunk {}
 # trunk repeaters
 # evenly along the line from the root to the hub, 60 um apart or less. The fast corner does not
 # scale the trunk's wire delay down as it does the cells', so the port registers match release
-# 1.1 at SS and FF together only with a trunk of short wires. At 40, 60 and 100 um the worst
-# of the four stream groups came out 21, 16 and 23 ps from 1.1 under the estimate.
+# 1.1 at SS and FF together only with a trunk of short wires. At 40 and 100 um the stream
+# port groups came out 5 to 7 ps further from 1.1 than at 60.
 lassign [[$block findInst $core_root] getLocation] root_x root_y
 set root_x [microns $root_x]
 set root_y [microns $root_y]
