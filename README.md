@@ -46,9 +46,12 @@ buffers (294), run record *Release 1.2 partition*. That goal stands in
 `signoff/pending` after two attempts. The SRAMs take 33.6 mW of the partition
 and 33.1 mW of the top's own power as sign-off counts them, so both 10% goals
 need a third or more of the rest, which layout alone is not expected to reach
-(run record *Power of release 1.1*). The 1.2 top is not routed yet: its new
-tree stage misses setup at global route (-124 ps against the bound of -90 ps)
-on the partitions' scan input paths, and no 1.2 top figure is signed off.
+(run record *Power of release 1.1*). The 1.2 top is not built in `build/lp`
+yet. Its tree stage at d9e9fdf, routed on copies of the 1.2 placement, gave
+649 clock buffers (1.1: 896), 261 to 352 ps from the hub to the registers at
+SS (aim 330 ps), 1,085 hold cells (2,197) and worst slack -29.5 / +11.2 ps
+after the route stage, under the flow's repair constraints. No 1.2 top figure
+is signed off.
 
 Releases are named by commit (`doc/releases.rst`), since tags do not travel
 with the branch.
