@@ -454,74 +454,7 @@ detailed_placement
 
 # scan chains by clock tree
 # Placement stitched the chains by location, before the tree put neighbours on different
-# branches. The top's chains 0 to 4 end on the scan_out gates, which the shared trace does not
-# pass, so the top traces its chains with this version, which takes a gate that drives the
-# chain's scan_out port as the end.
-proc drives_port {inst port} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      foreach bterm [[$iterm getNet] getBTerms] {
-        if {[$bterm getName] eq $port} {
-          return 1
-        }
-      }
-    }
-  }
-  return 0
-}
-
-proc next_in_chain {net port} {
-  set start [$net getName]
-  set pending [list [list $net 0]]
-  set seen {}
-  while {[llength $pending]} {
-    lassign [lindex $pending 0] net inverted
-    set pending [lrange $pending 1 end]
-    if {"[$net getName] $inverted" in $seen} {
-      continue
-    }
-    lappend seen "[$net getName] $inverted"
-    if {!$inverted} {
-      foreach bterm [$net getBTerms] {
-        if {[$bterm getName] eq $port} {
-          return end
-        }
-      }
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "SI"} {
-        if {!$inverted} {
-          return $inst
-        }
-        continue
-      }
-      if {[[$inst getMaster] isBlock]} {
-        if {!$inverted && [string match scan_in* [[$iterm getMTerm] getName]]} {
-          return [list block $inst]
-        }
-        continue
-      }
-      set kind [scan_link_cell $inst]
-      if {$kind eq ""} {
-        if {!$inverted && [drives_port $inst $port]} {
-          return end
-        }
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend pending [list [$output getNet] [expr {$kind eq "inverter" ? !$inverted : $inverted}]]
-        }
-      }
-    }
-  }
-  error "scan chain broken after $start"
-}
-
+# branches. The top's chains 0 to 4 end on the scan_out gates, where the shared trace stops.
 # The scan_out gates of release 1.1 must still drive the ports afterwards.
 set port_drivers [dict create]
 foreach bterm [$block getBTerms] {
