@@ -150,3 +150,10 @@ build = "tests/cases/slvt_over.sh build/lp/view_engine/8_final.def build/lp/view
 command = "make -o build/lp/view_engine/8_final.def DESIGN=view_engine slvt SLVT_DEF=build/lp/view_engine/8_final.def"
 says = "slvt: FAIL"
 needs = ["build/lp/view_engine/8_final.def"]
+
+[[fault]]
+name = "lp_banned_cell_at_save"
+build = "sed -i '0,/INVx1_ASAP7_75t_R /s//INVxp33_ASAP7_75t_R /' build/lp/view_engine/1_synth.v"
+command = "make -o build/lp/view_engine/1_synth.v -o build/view_engine/2_floorplan.def DESIGN=view_engine LP=1 PLATFORM_DIR=build/kit/asap7_update BUILD=build/lp/view_engine floorplan"
+says = "cells that the kit update bans"
+needs = ["build/lp/view_engine/1_synth.v", "build/lp/view_engine/floorplan_reference.def", "build/view_engine/2_floorplan.def", "build/kit/asap7_update/KIT_UPDATE", "build/kit/asap7_update/lef/*", "build/kit/asap7_update/lib/NLDM/*"]
