@@ -18,6 +18,13 @@ foreach lef [setting SYNTH_LEFS] {
   read_lef $lef
 }
 set_dont_use [setting SYNTH_DONT_USE]
+
+# SYNTH_CLOCK_GATE turns on clock gating with that cell. It is freed from the barred list,
+# which holds ICG*, because a barred cell is refused as clock gate.
+set clock_gate [setting SYNTH_CLOCK_GATE]
+if {$clock_gate ne ""} {
+  unset_dont_use $clock_gate
+}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 if {[setting SYNTH_FIGURES] ne ""} {
   set_layout_estimate -figures [setting SYNTH_FIGURES]
@@ -42,11 +49,21 @@ foreach sdc [setting SYNTH_SDC] {
   read_sdc -read_dir [setting SYNTH_SDC_DIR /opt/signoff] $sdc
 }
 
+# inferred clock gates
+if {$clock_gate ne ""} {
+  set_clock_gating -cells $clock_gate
+}
+
 set synth_options [list -effort [setting SYNTH_EFFORT medium]]
 if {[setting SYNTH_STAGES] ne ""} {
   lappend synth_options -stages [setting SYNTH_STAGES]
 }
 synthesize {*}$synth_options
+
+# the equivalence check needs the hints on gated registers, which the stages alone lack
+if {$clock_gate ne "" && [setting SYNTH_STAGES] ne ""} {
+  write_hints [setting SYNTH_STAGES]
+}
 
 set reports [setting SYNTH_REPORTS]
 file mkdir $reports
