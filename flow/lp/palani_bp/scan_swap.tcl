@@ -1,1 +1,31 @@
 source flow/palani_bp/scan_swap.tcl
+
+# scan enable of inferred clock gates
+# Synthesis ties SE low on the clock gates that it infers, so their registers would hold during
+# shift. That SE is moved to scan_en before placement buffers scan_en, and the stage is saved
+# again. Without inferred gates the stage is left as the swap saved it.
+set block [ord::get_db_block]
+set scan_en [$block findNet scan_en]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set enable [$inst findITerm SE]
+  set net [$enable getNet]
+  if {$net eq "NULL" || $net eq $scan_en} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+      $enable disconnect
+      $enable connect $scan_en
+      incr moved
+      break
+    }
+  }
+}
+if {$moved > 0} {
+  puts "scan swap: SE of $moved inferred clock gates on scan_en"
+  save_design 4_scan
+}
