@@ -150,15 +150,51 @@ Hold cells after routing (``scripts/hold_classes.tcl`` on the final database): 8
 of which 29 end on a scan input, 583 on a D pin, 129 on an SRAM pin and 129 inside
 logic, against 1,916 (1,004 on scan inputs) in 1.1. The aim is at most 1,000.
 
+Third attempt: clock gating in synthesis
+----------------------------------------
+
+The flops' clock pins are the largest share that synthesis can still act on: a register
+behind a clock gate stops drawing it while its enable is low. Synthesis was run with
+inferred clock gating (``SYNTH_CLOCK_GATE=ICGx1_ASAP7_75t_R``, commit c2f2b78; the scan
+stage ties the new gates' test enable to ``scan_en``, 23b2f96), in a build of its own with
+the rest of the 1.2 flow unchanged. It put 178 gates in front of 1,045 of the 4,571
+registers. The tree stage gave each gate a leaf buffer, so the tree grew from 184 to 421
+clock buffers, and hold cells rose from 870 to 1,042. The finished netlist proved equal to
+the RTL, and scan shift passed on all four chains.
+
+Sign-off ``--only power`` and ``--only slack,electrical`` on that build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.2
+     - 1.2 with inferred gates
+   * - ``power_mw``
+     - 47.445 mW
+     - 47.343 mW
+   * - clock / sequential / combinational
+     - 2.34 / 6.07 / 5.40 mW
+     - 3.05 / 5.57 / 5.10 mW
+   * - setup, hold
+     - +31.5, +11.8 ps
+     - +31.6, +6.7 ps
+
+The flops saved 0.50 mW and the logic 0.31 mW (the enable multiplexers went), but the new
+leaf buffers cost 0.54 mW and the gates 0.24 mW. The workload keeps most enables high, so
+the net gain is 0.10 mW. It is not taken into the release, because it costs 237 clock
+buffers and 5 ps of hold margin for 0.2% of power.
+
 The power goal
 --------------
 
 The 1.2 partition draws 1.14 mW (2.3%) less than 1.1's, 7.6% of the power that is not
 the SRAMs'. The goal of 43.7 mW needs 3.75 mW more, 27% of the 13.82 mW that is left
 outside the SRAMs. Of that, the flops' clock pins take 4.34 mW and the tree's charge of
-the sink pins 1.03 mW, which no layout change touches. Two attempts have been made
-(1.1's tree on the new netlist, and the designed tree with recovery). The goal stands
-in ``signoff/pending``.
+the sink pins 1.03 mW, which no layout change touches. Three attempts have been made
+(1.1's tree on the new netlist, 48.09 mW; the designed tree with recovery, 47.44 mW; and
+inferred clock gating on top of it, 47.34 mW). The SRAMs' clock energy, which is charged on
+every cycle, is what limits the goal, and gating it changes the frozen RTL. The goal stands
+in ``signoff/pending`` with the release figure of 47.44 mW.
 
-Not run on this layout: flat timing of the top with it (the 1.2 top is not yet
-routed), and a third attempt.
+Not run on this layout: a whole sign-off run of the gated build.
