@@ -643,6 +643,15 @@ FF and routes the changed nets again. Clock-network cells, the ``scan_en``
 tree, port buffers and SRAMs are left alone. It reports the count of each
 kind of change and the slack at every corner after the change.
 
+The stage starts from the extracted routed layout, on which a few ends can
+miss setup that the earlier stages timed on estimated wires. On the worst
+path to each such end, the slowest cell moves to the next lower threshold
+voltage, which keeps its footprint and wires, unless that takes hold at its
+outputs under the hold margin. The same moves are made again after the
+changed nets are routed. A slew or load limit that routing breaks, and that
+no recovered cell explains, is repaired once as the flow repairs it and
+routed.
+
 The kit update's banned cells are left out of synthesis and of every layout
 stage that picks a cell (placement repair, clock tree, hold repair,
 recovery), and each stage reports their count, which must be zero.

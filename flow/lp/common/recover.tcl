@@ -112,12 +112,6 @@ set slvt_before [slvt_share]
 set limits_before [llength [over_limits]]
 puts [format "before recovery: setup %.1f ps at ss, %.1f ps at ss_cap, hold %.1f ps at ff" {*}$slacks_before]
 
-# setup floor of each end
-set floors {}
-foreach pin [sta::endpoints] {
-  lappend floors $pin [expr {min($margin, [get_property $pin slack_max])}]
-}
-
 # cell state
 # a cell that only changes threshold voltage keeps its size and pin shapes in this kit, so
 # routing compares cells by footprint
@@ -187,6 +181,94 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cells free to change: [llength $free], kept: $kept"
+
+# ends that miss setup after routing
+# Routing leaves a few ends short of setup, which the stages before it timed on estimated
+# wires. On the worst path to each, the slowest free cell moves to the next lower threshold
+# voltage, which keeps its footprint and so its wires, until the end meets setup or no cell
+# of its path can move. A move that takes hold at the cell's outputs under the hold margin is
+# undone, since hold cells sit on many of these paths.
+set free_names [dict create]
+foreach inst $free {
+  dict set free_names [$inst getName] 1
+}
+proc lower_vt {name} {
+  global dont_use
+  if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $name -> base vt]} {
+    return ""
+  }
+  set other ${base}_ASAP7_75t_[dict get {R L L SL} $vt]
+  foreach pattern $dont_use {
+    if {[string match $pattern $other]} {
+      return ""
+    }
+  }
+  if {[sta::find_liberty_cell $other] eq "" || [[ord::get_db] findMaster $other] eq "NULL"} {
+    return ""
+  }
+  return $other
+}
+proc slowest_stage {end tried} {
+  global free_names
+  set path [lindex [find_timing_paths -to $end -path_delay max] 0]
+  set best ""
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && ![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+      set name [get_full_name [get_property $pin instance]]
+      set master [get_property [get_lib_cells -of_objects [get_cells $name]] name]
+      set delay [expr {$arrival - $previous}]
+      if {[dict exists $free_names $name] && $name ni $tried && [lower_vt $master] ne ""
+          && ($best eq "" || $delay > [lindex $best 0])} {
+        set best [list $delay $name $master]
+      }
+    }
+    set previous $arrival
+  }
+  return $best
+}
+proc hold_at {name} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction==output"] {
+    set worst [expr {min($worst, [get_property $pin slack_min])}]
+  }
+  return $worst
+}
+proc fix_setup {} {
+  global hold_margin
+  set moved 0
+  foreach end [sta::endpoints] {
+    set tried {}
+    while {[get_property $end slack_max] < 0} {
+      set stage [slowest_stage $end $tried]
+      if {$stage eq ""} {
+        break
+      }
+      lassign $stage delay name master
+      lappend tried $name
+      set hold [hold_at $name]
+      replace_cell [get_cells $name] [get_lib_cells [lower_vt $master]]
+      if {[hold_at $name] < min($hold, $hold_margin)} {
+        replace_cell [get_cells $name] [get_lib_cells $master]
+        continue
+      }
+      incr moved
+    }
+  }
+  return $moved
+}
+set setup_fixes [fix_setup]
+set slacks_fixed [worst_slacks]
+puts [format "setup fixes: %d cells to a lower threshold voltage, setup %.1f ps at ss, %.1f ps at ss_cap, hold %.1f ps at ff" \
+  $setup_fixes {*}$slacks_fixed]
+
+# setup floor of each end
+set floors {}
+foreach pin [sta::endpoints] {
+  lappend floors $pin [expr {min($margin, [get_property $pin slack_max])}]
+}
 set start [cell_state]
 
 # choices of a cell
@@ -360,7 +442,7 @@ dict for {name state} [cell_state] {
 read_sdc $::env(FUNC_SDC)
 set slacks_hold [worst_slacks]
 puts [format "after hold repair: setup %.1f ps at ss, %.1f ps at ss_cap, hold %.1f ps at ff" {*}$slacks_hold]
-foreach before [lrange $slacks_before 0 1] after [lrange $slacks_hold 0 1] corner {ss ss_cap} {
+foreach before [lrange $slacks_fixed 0 1] after [lrange $slacks_hold 0 1] corner {ss ss_cap} {
   if {$after < min($before, $margin) - 0.05} {
     error [format "setup at %s fell from %.1f to %.1f ps" $corner $before $after]
   }
@@ -562,6 +644,8 @@ proc take_back {name} {
 }
 
 set taken_back 0
+set limits_repaired 0
+set limit_cells 0
 for {set round 1} {$round <= 6} {incr round} {
   set masters [dict create]
   set below [ends_below]
@@ -580,19 +664,53 @@ for {set round 1} {$round <= 6} {incr round} {
   }
   puts "round $round after routing: [expr {[llength $below] / 3}] ends under their floor,\
     [llength $over] pins over a limit, [dict size $masters] recovered cells taken back"
-  if {[dict size $masters] == 0} {
-    break
-  }
   set before [cell_state]
-  change_masters $masters
-  incr taken_back [dict size $masters]
+  if {[dict size $masters] == 0} {
+    if {![llength $over] || $limits_repaired} {
+      break
+    }
+
+    # A limit that no recovered cell explains, such as a hold cell on a long wire, gets a
+    # buffer beside the net's driver, once. Repair of the whole design would route thousands
+    # of nets again.
+    global_route -start_incremental
+    set nets {}
+    foreach pin $over {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne "" && [get_full_name $net] ni $nets} {
+        lappend nets [get_full_name $net]
+      }
+    }
+    foreach net $nets {
+      set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction==output"]
+      if {$driver eq ""} {
+        continue
+      }
+      set inst [$block findInst [get_full_name [get_property $driver instance]]]
+      set dbu [$block getDbUnitsPerMicron]
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets $net] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name limit_buffer -net_name limit_net
+      incr limit_cells
+    }
+    set limits_repaired 1
+  } else {
+    change_masters $masters
+    incr taken_back [dict size $masters]
+  }
   lassign [route_changes $before] round_changed round_moved round_rerouted
   incr moved $round_moved
   incr rerouted $round_rerouted
   extract_corners 7_recover
 }
+
+# ends that routing took under zero again get the same moves, which need no new wires
+set late_fixes [fix_setup]
+incr setup_fixes $late_fixes
 set slacks_after [worst_slacks]
-puts [format "after routing: setup %.1f ps at ss, %.1f ps at ss_cap, hold %.1f ps at ff" {*}$slacks_after]
+puts [format "after routing: %d more setup fixes, setup %.1f ps at ss, %.1f ps at ss_cap, hold %.1f ps at ff" \
+  $late_fixes {*}$slacks_after]
 
 # ends that newly fail
 set below [ends_below]
@@ -634,10 +752,12 @@ set lines {}
 dict for {move count} $swaps {
   lappend lines [format "%-34s %6d" "threshold voltage $move" $count]
 }
+lappend lines [format "%-34s %6d" "setup fixes to a lower threshold" $setup_fixes]
 lappend lines [format "%-34s %6d" "downsized" $downsized]
 lappend lines [format "%-34s %6d" "taken back after routing" $taken_back]
 lappend lines [format "%-34s %6d" "hold cells added" $hold_cells]
 lappend lines [format "%-34s %6d" "resized by hold repair" $hold_resized]
+lappend lines [format "%-34s %6d" "cells added for slew and load" $limit_cells]
 lappend lines [format "%-34s %6d" "cells with new pins" $changed]
 lappend lines [format "%-34s %6d" "cells moved by legalization" $moved]
 lappend lines [format "%-34s %6d" "nets routed again" $rerouted]

@@ -26,23 +26,9 @@ proc scan_link_cell {inst} {
   return ""
 }
 
-# whether a cell drives a port of the level
-proc drives_port {inst port} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      foreach bterm [[$iterm getNet] getBTerms] {
-        if {[$bterm getName] eq $port} {
-          return 1
-        }
-      }
-    }
-  }
-  return 0
-}
-
 # the next flop of a chain from a net, through buffers and inverter pairs: a flop, end at the
-# chain's scan_out port or at the scan_out gate (scan_out_gate_*) that drives it at the top, or
-# a hardened block that the chain enters
+# chain's scan_out port or at the top's scan_out gate of the chain (scan_out_gate_K), or a
+# hardened block that the chain enters
 proc next_in_chain {net port} {
   set start [$net getName]
   set pending [list [list $net 0]]
@@ -80,7 +66,7 @@ proc next_in_chain {net port} {
       }
       set kind [scan_link_cell $inst]
       if {$kind eq ""} {
-        if {!$inverted && [string match scan_out_gate_* [$inst getName]] && [drives_port $inst $port]} {
+        if {!$inverted && [regexp {\[(\d+)\]$} $port -> index] && [$inst getName] eq "scan_out_gate_$index"} {
           return end
         }
         continue

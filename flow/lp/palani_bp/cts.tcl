@@ -371,17 +371,19 @@ tune_trunk clk_ring
 # the hub takes its clock from the trunk ahead of the hub, or from the hub's output through up
 # to ten delay buffers ahead of its repeater, and the choice is kept whose worst setup slack
 # (SS) and worst hold slack (FF) over the partition's other pins are evenest. The partition's
-# own insertion delay is in its timing view. The scan paths decide, since the repair
-# constraints time them at the functional period.
+# own insertion delay is in its timing view.
 read_sdc $::env(FUNC_SDC)
 read_sdc $::env(REPAIR_SDC)
 estimate_parasitics -placement
 
+# The scan pins are left out: the repair constraints time their paths at the functional
+# period, but they shift at 100 MHz, and the partition's scan_out arc of nearly 600 ps at SS
+# would otherwise pick the earliest clock for every partition.
 proc boundary_slack {engine} {
   set setup INF
   set hold INF
   foreach pin [get_pins -of_objects [get_cells $engine]] {
-    if {[get_name $pin] ne "clk_core"} {
+    if {[get_name $pin] ne "clk_core" && ![string match scan_* [get_name $pin]]} {
       set setup [expr {min($setup, [get_property $pin slack_max])}]
       set hold [expr {min($hold, [get_property $pin slack_min])}]
     }

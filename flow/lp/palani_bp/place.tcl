@@ -25,6 +25,13 @@ foreach bterm [$block getBTerms] {
     $cell setPlacementStatus PLACED
     lappend gates $cell
   }
+
+  # every output keeps a buffer at its pin, as sign-off asks
+  set dbu [$block getDbUnitsPerMicron]
+  set pin [$bterm getBBox]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects [get_ports [$bterm getName]]] \
+    -location [list [expr {double([$pin xCenter]) / $dbu}] [expr {double([$pin yCenter]) / $dbu}]] \
+    -buffer_name scan_out_buffer_$chain -net_name scan_out_buffered_$chain
 }
 puts "scan output gates: [llength $gates]"
 if {[llength $gates] != 21} {
