@@ -178,37 +178,69 @@ ci:
 # SIGNOFF_FLAGS=--release: every bar of a release, and the figures compared with that file
 SIGNOFF_FLAGS ?= --record
 
-# both levels from RTL to GDS, the project's own checks and a whole sign-off run of each,
-# the partition first because the top reads its views
-.PHONY: signoff
-signoff:
+# each configuration's level from RTL to GDS with the project's own checks
+.PHONY: checks-view_engine checks-palani_bp checks-view_engine_eco checks-palani_bp_eco
+checks-view_engine:
 	$(MAKE) DESIGN=view_engine gds views routed_picture report STAGE=8_final
 	$(MAKE) DESIGN=view_engine check slvt scan-shift CHECK_DEF=build/view_engine/8_final.def
-	signoff run signoff/view_engine.toml $(SIGNOFF_FLAGS)
+checks-palani_bp:
 	$(MAKE) DESIGN=palani_bp gds views routed_picture report STAGE=8_final
 	$(MAKE) DESIGN=palani_bp check slvt scan-shift four-state flat-timing port-clocks CHECK_DEF=build/palani_bp/8_final.def
-	signoff run signoff/palani_bp.toml $(SIGNOFF_FLAGS)
-	$(MAKE) eco-signoff
-	$(MAKE) eco-outputs-signoff
-	$(MAKE) lp-signoff
-	$(MAKE) handoff
 
-# the kit update by ECO on the frozen databases just built, each level with the own checks and
-# a whole sign-off run on the updated kit. make eco ends with the ECO's target check
-.PHONY: eco-signoff
+# the kit update by ECO on the frozen databases, each level with the own checks. make eco ends
+# with the ECO's target check
 ECO_FLAT = ECO=1 PLATFORM_DIR=$(KIT_DIR) BUILD=build/eco/palani_bp $(ECO_TOP_SETTINGS) \
   ENGINE_NETLIST=build/eco/view_engine/8_final.v ENGINE_SPEF=build/eco/view_engine/reports/8_final.func.spef
-eco-signoff:
+checks-view_engine_eco:
 	$(MAKE) DESIGN=view_engine eco
 	$(MAKE) DESIGN=view_engine slvt scan-shift SLVT_DEF=build/eco/view_engine/8_final.def \
 	  SCAN_NETLIST=build/eco/view_engine/8_final.v SCAN_BUILD=build/eco/scan/view_engine
 	$(MAKE) DESIGN=view_engine eco-floorplan eco-floorplan-faults
-	signoff run signoff/view_engine_eco.toml $(SIGNOFF_FLAGS)
+checks-palani_bp_eco:
 	$(MAKE) DESIGN=palani_bp eco
 	$(MAKE) DESIGN=palani_bp slvt scan-shift SLVT_DEF=build/eco/palani_bp/8_final.def \
 	  SCAN_NETLIST=build/eco/palani_bp/8_final.v SCAN_PARTITIONS=build/eco SCAN_BUILD=build/eco/scan/palani_bp
 	$(MAKE) DESIGN=palani_bp eco-floorplan eco-floorplan-faults
 	$(MAKE) DESIGN=palani_bp $(ECO_FLAT) flat-timing
+
+# every configuration from RTL to GDS with the own checks and a whole sign-off run, then the
+# hand-off views. The builds run one after another in one chain, and the sign-off runs, one
+# at a time for memory, in a second chain, each as soon as its build is done. A level's run
+# follows its partition's, whose figures it reads.
+SIGNOFF_ORDER := view_engine palani_bp view_engine_eco palani_bp_eco palani_bp_outputs_eco view_engine_lp palani_bp_lp
+RELEASE_MARKS := build/release
+.PHONY: signoff signoff-builds signoff-runs
+signoff:
+	@rm -rf $(RELEASE_MARKS) && mkdir -p $(RELEASE_MARKS)
+	$(MAKE) kit eco-rtl
+	@{ $(MAKE) signoff-builds && touch $(RELEASE_MARKS)/built || touch $(RELEASE_MARKS)/failed; } & \
+	  $(MAKE) signoff-runs; runs=$$?; wait; test $$runs -eq 0 -a -e $(RELEASE_MARKS)/built
+	$(MAKE) handoff
+signoff-builds:
+	@for config in $(SIGNOFF_ORDER); do \
+	  date -u "+%F %T checks-$$config"; \
+	  $(MAKE) checks-$$config || exit 1; \
+	  touch $(RELEASE_MARKS)/$$config; \
+	done
+signoff-runs:
+	@failed=""; \
+	for config in $(SIGNOFF_ORDER); do \
+	  until test -e $(RELEASE_MARKS)/$$config; do \
+	    test -e $(RELEASE_MARKS)/failed && { echo "signoff: the build of $$config failed"; exit 1; }; \
+	    sleep 20; \
+	  done; \
+	  date -u "+%F %T signoff run $$config"; \
+	  signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) || failed="$$failed $$config"; \
+	done; \
+	date -u "+%F %T sign-off runs done"; \
+	test -z "$$failed" || { echo "signoff: not signed off:$$failed"; exit 1; }
+
+# each ECO'd level with the own checks and a whole sign-off run
+.PHONY: eco-signoff
+eco-signoff:
+	$(MAKE) checks-view_engine_eco
+	signoff run signoff/view_engine_eco.toml $(SIGNOFF_FLAGS)
+	$(MAKE) checks-palani_bp_eco
 	signoff run signoff/palani_bp_eco.toml $(SIGNOFF_FLAGS)
 
 clean:

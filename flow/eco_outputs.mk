@@ -28,9 +28,11 @@ eco-outputs-four-state:
 eco-outputs-flat-timing:
 	$(MAKE) DESIGN=palani_bp $(OUTPUTS_ECO_FLAGS) $(OUTPUTS_ECO_PARTITION) flat-timing
 
-# the functional ECO with the own checks and a whole sign-off run of the changed top
-.PHONY: eco-outputs-signoff
-eco-outputs-signoff:
+# the functional ECO with the own checks, and with a whole sign-off run of the changed top
+.PHONY: eco-outputs-signoff checks-palani_bp_outputs_eco
+eco-outputs-signoff: checks-palani_bp_outputs_eco
+	signoff run signoff/palani_bp_outputs_eco.toml $(SIGNOFF_FLAGS)
+checks-palani_bp_outputs_eco:
 	$(MAKE) eco-outputs
 	$(MAKE) eco-outputs-check
 	$(MAKE) DESIGN=palani_bp slvt SLVT_DEF=$(OUTPUTS_ECO_BUILD)/8_final.def
@@ -41,7 +43,6 @@ eco-outputs-signoff:
 	$(MAKE) eco-outputs-four-state
 	$(MAKE) eco-outputs-flat-timing
 	$(MAKE) eco-outputs-picture
-	signoff run signoff/palani_bp_outputs_eco.toml $(SIGNOFF_FLAGS)
 
 # a script of one's own on the ECO's settings, for studies
 eco-outputs-script:

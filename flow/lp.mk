@@ -15,19 +15,23 @@ lp-%: lp-prepare
 
 # both 1.2 levels from RTL to GDS with the own checks and a whole sign-off run of each, the
 # partition first because the top reads its views, netlist and sign-off run
-.PHONY: lp-signoff lp-checks lp-handoff
+.PHONY: lp-signoff lp-checks lp-handoff checks-view_engine_lp checks-palani_bp_lp
 lp-signoff:
-	$(MAKE) DESIGN=view_engine lp-checks
+	$(MAKE) checks-view_engine_lp
 	signoff run signoff/view_engine_lp.toml $(SIGNOFF_FLAGS)
-	$(MAKE) DESIGN=palani_bp lp-checks
+	$(MAKE) checks-palani_bp_lp
 	signoff run signoff/palani_bp_lp.toml $(SIGNOFF_FLAGS)
+checks-view_engine_lp:
+	$(MAKE) DESIGN=view_engine lp-checks
+checks-palani_bp_lp:
+	$(MAKE) DESIGN=palani_bp lp-checks
 
 # The top adds four states from power-up on both routed netlists, flat timing with the 1.2
 # partition's netlist and parasitics, and the clock insertion at its ports.
 LP_TOP_CHECKS = four-state-netlist flat-timing port-clocks
 lp-checks: lp-prepare
 	$(MAKE) DESIGN=$(DESIGN) $(LP_FLAGS) gds views routed_picture report STAGE=8_final
-	$(MAKE) DESIGN=$(DESIGN) $(LP_FLAGS) floorplan-compare slvt final-equivalence \
+	$(MAKE) DESIGN=$(DESIGN) $(LP_FLAGS) floorplan-compare lef-compare slvt final-equivalence \
 	  scan-shift SCAN_PARTITIONS=build/lp SCAN_BUILD=build/lp/scan/$(DESIGN) \
 	  $(if $(SYNTH_BLACKBOXES),$(LP_TOP_CHECKS))
 
@@ -94,6 +98,12 @@ COMPARE_CHECK = $(if $(SYNTH_BLACKBOXES),python3 scripts/check_top_floorplan.py 
 floorplan-compare: $(BUILD)/$(COMPARE_STAGE).def
 	@mkdir -p $(REPORTS)
 	@$(COMPARE_CHECK) > $(COMPARE_REPORT) 2>&1; status=$$?; cat $(COMPARE_REPORT); exit $$status
+
+# the abstract's outline and pins against release 1.1's, which the chip keeps
+.PHONY: lef-compare
+LEF_REFERENCE ?= $(if $(SYNTH_BLACKBOXES),build/eco_outputs/palani_bp,build/eco/view_engine)/views/$(DESIGN).lef
+lef-compare: $(VIEWS)/$(DESIGN).lef
+	python3 scripts/compare_lef.py --lef $(VIEWS)/$(DESIGN).lef --earlier $(LEF_REFERENCE)
 
 # planted faults in copies of the layout, each of which the comparison must refuse
 .PHONY: floorplan-compare-faults

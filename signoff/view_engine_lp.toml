@@ -157,3 +157,10 @@ build = "sed -i '0,/INVx1_ASAP7_75t_R /s//INVxp33_ASAP7_75t_R /' build/lp/view_e
 command = "make -o build/lp/view_engine/1_synth.v -o build/view_engine/2_floorplan.def DESIGN=view_engine LP=1 PLATFORM_DIR=build/kit/asap7_update BUILD=build/lp/view_engine floorplan"
 says = "cells that the kit update bans"
 needs = ["build/lp/view_engine/1_synth.v", "build/lp/view_engine/floorplan_reference.def", "build/view_engine/2_floorplan.def", "build/kit/asap7_update/KIT_UPDATE", "build/kit/asap7_update/lef/*", "build/kit/asap7_update/lib/NLDM/*"]
+
+[[fault]]
+name = "lp_lef_pin_moved"
+build = "sed -i 's/RECT  42.984 0 43.002 0.038/RECT  44.984 0 45.002 0.038/' build/lp/view_engine/views/view_engine.lef"
+command = "make -o build/lp/view_engine/views/view_engine.lef DESIGN=view_engine LP=1 PLATFORM_DIR=build/kit/asap7_update BUILD=build/lp/view_engine lef-compare"
+says = "pin clk_core differs in shapes"
+needs = ["build/lp/view_engine/views/view_engine.lef", "build/eco/view_engine/views/view_engine.lef", "build/kit/asap7_update/KIT_UPDATE"]
