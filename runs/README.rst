@@ -375,5 +375,11 @@ Records
        need 33% of the partition's and 43% of the top's power outside the SRAMs, more than
        layout can recover
    * - ``lp_partition.rst``
-     - the release 1.2 partition: tree, restitch and recovery, and two whole sign-off runs
-       (47.44 mW against the goal of 43.7 mW, every other check passing)
+     - the release 1.2 partition: tree, restitch and recovery, two whole sign-off runs and a
+       third attempt by clock gating in synthesis (47.44 mW against the goal of 43.7 mW,
+       every other check passing)
+   * - ``lp_top.rst``
+     - the release 1.2 top: the fixes of its first build (port buffers after the ``scan_out``
+       gates, setup moves in recovery, the partitions' clock offset, repair constraints), a
+       whole sign-off run (own power 42.72 mW against 38.8 mW, every other check passing),
+       three attempts at the goal, and the before-and-after table against 1.1

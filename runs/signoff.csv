@@ -39,6 +39,28 @@ palani_bp_eco,setup_slack_ns,0.042942
 palani_bp_eco,synth_cells,20342
 palani_bp_eco,timed_endpoints,30488
 palani_bp_eco,wire_length_um,433996
+palani_bp_lp,bench_cycles,35186
+palani_bp_lp,bench_cycles_per_voxel,2
+palani_bp_lp,bench_first_voxel_cycles,52
+palani_bp_lp,bench_steady_end_ns,32472.2
+palani_bp_lp,bench_steady_start_ns,9419.86
+palani_bp_lp,bench_updates_per_cycle,2
+palani_bp_lp,cell_area_um2,4397.4
+palani_bp_lp,core_area_um2,109472
+palani_bp_lp,die_area_um2,110918
+palani_bp_lp,excepted_endpoints,320
+palani_bp_lp,exceptions,14
+palani_bp_lp,hold_slack_ns,0.014761
+palani_bp_lp,max_delays_ns,0.9375
+palani_bp_lp,pass_efficiency,1
+palani_bp_lp,period_ns,0.9375
+palani_bp_lp,power_mw,232.5
+palani_bp_lp,setup_slack_ns,0.030274
+palani_bp_lp,synth_cells,20600
+palani_bp_lp,timed_endpoints,30467
+palani_bp_lp,top_own_power_mw,42.7176
+palani_bp_lp,whole_top_power_mw,232.5
+palani_bp_lp,wire_length_um,431286
 palani_bp_outputs_eco,bench_cycles,35186
 palani_bp_outputs_eco,bench_cycles_per_voxel,2
 palani_bp_outputs_eco,bench_first_voxel_cycles,52

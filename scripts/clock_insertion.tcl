@@ -39,7 +39,7 @@ foreach port [$block getBTerms] {
       set pin [[$iterm getMTerm] getName]
       set next ""
       set next_gate $gate
-      if {[regexp {^(BUF|INV)} $master] && $pin eq "A"} {
+      if {[regexp {^(BUF|INV|HB)} $master] && $pin eq "A"} {
         set next [[$inst findITerm Y] getNet]
         dict incr levels [expr {$level + 1}]
       } elseif {[string match ICG* $master] && $pin eq "CLK"} {

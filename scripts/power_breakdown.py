@@ -117,7 +117,7 @@ def read_netlist(path):
     return cells, pins_on
 
 
-# Buffers, inverters and gates reached from the clock ports, with the level of each below its
+# Buffers, delay cells, inverters and gates reached from the clock ports, with the level of each below its
 # port, and the sink pins that end the tree.
 def clock_tree(cells, pins_on, clocks):
     levels = {}
@@ -130,9 +130,10 @@ def clock_tree(cells, pins_on, clocks):
         net, level, below_gate = pending.pop()
         for name, pin in pins_on[net]:
             cell, pins = cells[name]
-            if (pin, cell[:3]) in (("Y", "BUF"), ("Y", "INV"), ("GCLK", "ICG")):
+            if (pin, cell[:3]) in (("Y", "BUF"), ("Y", "INV"), ("GCLK", "ICG")) or (pin, cell[:2]) == ("Y", "HB"):
                 continue
-            if cell[:3] in ("BUF", "INV") and pin == "A":
+            # a delay cell on a clock trunk passes the clock like a buffer
+            if (cell[:3] in ("BUF", "INV") or cell[:2] == "HB") and pin == "A":
                 output = pins.get("Y")
             elif cell.startswith("ICG") and pin == "CLK":
                 output = pins.get("GCLK")
