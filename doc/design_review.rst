@@ -255,8 +255,9 @@ not been made yet, the last column says so.
        made up on the trunk between the port and the hub. The clock aim is
        measured from the hub, and the integration notes give the insertion of
        both releases.
-     - port clock report on both layouts; flat timing with the 1.2 partition
-       views (open)
+     - port clock report on both layouts (run record *Release 1.2 top*, every
+       group within 10 ps); flat timing with the 1.2 partitions (+6.0 ps setup,
+       +12.3 ps hold)
    * - R15 Whole-top power judged in place of the top's own
      - 213.7 mW for the whole top is four fifths partition power, so
        partitions at 42.0 mW pass it with nothing recovered at the top, and
@@ -284,15 +285,15 @@ not been made yet, the last column says so.
      - medium
      - Gates are moved, not copied, until a netlist with copied gates is
        proven equal to the RTL by sign-off's check and the project's own.
-     - equivalence of the post-tree partition netlist (open)
+     - equivalence of the finished 1.2 netlists of both levels; no gate is copied
    * - R18 Recovery picks a banned cell
      - The recovery stage downsizes NAND2xp5 to NAND2xp33, the lowest-power
        choice, which the kit update bans.
      - low
      - Banned cells are barred in every stage that picks a cell, and each
        stage counts them.
-     - count at every save of the 1.2 stages (zero so far); sign-off's zero
-       limit
+     - count at every save of the 1.2 stages (zero at both levels), the
+       planted fault ``lp_banned_cell_at_save``; sign-off's zero limit
    * - R19 Power targets not reachable by layout
      - Sign-off counts each SRAM's Liberty clock energy as well as its
        ``macro_mw``, so the SRAMs take 33.6 mW of a partition and 33.1 mW of
@@ -317,7 +318,8 @@ not been made yet, the last column says so.
        group stay within 10 ps of 1.1's at SS and FF, compared register by
        register by the port clock report on both layouts. The integration
        notes give both releases' ranges.
-     - port clock report on both layouts (open)
+     - port clock report on both layouts, earliest and latest register of each
+       group (integration notes, section "Release 1.2")
    * - R21 Ungated registers left early against gated ones they feed
      - Registers behind the partition's eight gates are fed from ungated
        load-bus registers. Left unbalanced, hold at FF pads every such path
@@ -326,7 +328,8 @@ not been made yet, the last column says so.
      - Gated and ungated registers that exchange data keep the tree
        builder's balance, and the stage reports hold cells by capture pin
        class so that any such wall shows.
-     - hold cells by class after the tree and after routing (open)
+     - hold cells by class on both finished layouts: 870 in the partition, 583
+       of them on D pins (run records of release 1.2)
    * - R22 Partition clock offset set after the partition is built
      - The top tunes each copy's clock pin by flat timing after the
        partition is hardened, so a shift that helps setup on the east copies
@@ -335,7 +338,12 @@ not been made yet, the last column says so.
      - The offset follows the partition views' insertion, as in 1.1 (the
        partition's registers 40 ps ahead of the top's mean at SS), built from
        clock buffers, and flat timing of both modes at SS and FF judges it.
-     - flat timing with the 1.2 partition netlists (open)
+     - flat timing with the 1.2 partition netlists, both modes (+6.0 / +12.3 ps
+       func, +742.7 ps shift setup). The offset is set by the partitions'
+       functional pins in the views; their scan pins had moved every partition
+       100 ps early and failed flat timing by 40 ps. By the views' insertion
+       the partitions' registers now stand about 50 ps after the top's mean at
+       SS, not 40 ps ahead as in 1.1 (run record *Release 1.2 top*)
    * - R23 Recovery corner, margin and clock cells undefined
      - On the updated kit the raised-capacitance corner raises the updated
        values again, the margin is not stated, nothing keeps recovery off the
@@ -345,7 +353,8 @@ not been made yet, the last column says so.
        M1 to M5), states its margin in picoseconds with the reason, leaves
        clock-network cells, the ``scan_en`` tree and port buffers alone, and
        ends with setup and hold at all corners in its report.
-     - the recovery stage's report (open)
+     - the recovery stage's report at both levels (margin 20 ps, stated in the
+       script)
    * - R24 Shift hold across clock branches after the restitch
      - Chains cross branches, and a link from an early flop to a late one is
        a bare wire that fails shift hold at FF.
@@ -353,8 +362,8 @@ not been made yet, the last column says so.
      - Links follow the tree's leaves, so most share their clock path. Shift
        mode is timed at FF at each level and flat, and the chains are
        flushed through the final netlists.
-     - sign-off timing in shift mode; the scan shift run on the final
-       netlists (open)
+     - sign-off timing in shift mode (hold +11.8 ps partition, +14.8 ps top);
+       the scan shift run on the final netlists of both levels
    * - R25 Equivalence of the finished netlists
      - A proof after placement alone does not see what the tree, restitch
        and recovery change, and a copied gate with its test enable tied low
@@ -363,7 +372,9 @@ not been made yet, the last column says so.
      - Sign-off's equivalence and the project's own on each level's final
        netlist against the patched RTL, and the scan shift run for the test
        enable.
-     - equivalence and scan shift on the final netlists (open)
+     - equivalence and scan shift on the final netlists of both levels; the
+       inferred-gating builds showed the tied test enable and the scan stage
+       now ties it to ``scan_en``
    * - R26 Measurement not defined
      - Without named scripts, databases and activity, 1.1 and 1.2 figures
        can differ by method more than by a lever.
@@ -379,7 +390,6 @@ not been made yet, the last column says so.
        holds the ``vox_last`` gate, and makes the ``scan_out`` gates in the
        top's placement stage. 1.1's ECO scripts are not run on 1.2.
      - equivalence with the patched RTL; four-state run on the 1.2 netlists
-       (open)
    * - R28 Banned cells in a stage left off the list
      - Design repair, setup repair at routing, tie cells and added gates
        also pick cells, and a stage that the list leaves out can pick

@@ -330,3 +330,82 @@ while ``scan_en`` is 0 (*Interface and behaviour*, section "Top-level ports").
 The clock gates pass the clock while ``scan_en`` is high. The SRAMs are not
 in any chain and their chip enables are held low during shift. The block has
 no memory built-in self-test.
+
+Release 1.2
+-----------
+
+Release 1.2 implements both levels again on the updated kit for less workload power, from the
+RTL of release 1.1 (see the run records *Release 1.2 partition* and *Release 1.2 top*). Its
+views are in ``build/handoff/lp`` (``make lp-handoff``) and replace the ``outputs`` top and the
+``updated`` partition. The chip changes nothing of its floorplan, routing or clock tree.
+
+* LEF. Outline, pins (place, layer, shape, direction and use) and class are those of release
+  1.1 at both levels, which ``make DESIGN=X lp-lef-compare`` shows against 1.1's abstract (0
+  differences at both levels). Obstructions differ, since the routing inside changed. The
+  floorplan comparison holds every pin, SRAM, partition, keep-out and channel of 1.1 in place
+  (``make DESIGN=X lp-floorplan-compare``).
+* Liberty, netlist, SPEF and GDS are new. The netlists have other cell and net names, and the
+  chains keep their ports and lengths (4 chains of 1,142 and 1,143 flops in the partition, 21
+  at the top), but their flop order follows the new clock tree, so scan patterns must be made
+  again from the new netlist.
+* SDC. The constraints are those of release 1.1.
+* Clock insertion at the ports. Each group's earliest and latest register stays within 10 ps
+  of release 1.1's at SS and FF (``make DESIGN=palani_bp lp-port-clocks``, routed and
+  extracted):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - ports
+       - 1.1 at SS (ps)
+       - 1.2 at SS (ps)
+       - 1.1 at FF (ps)
+       - 1.2 at FF (ps)
+     * - ``load_valid``, ``load_last``, ``load_data``
+       - 495.2 to 506.6
+       - 494.8 to 514.4
+       - 268.5 to 274.2
+       - 267.9 to 278.8
+     * - ``load_ready``
+       - 497.2 to 502.1
+       - 491.9 to 504.5
+       - 270.3 to 274.5
+       - 265.1 to 270.4
+     * - ``vox_ready``
+       - 498.4 to 540.0
+       - 502.7 to 546.2
+       - 269.5 to 303.6
+       - 269.9 to 298.5
+     * - ``vox_valid``, ``vox_last``, ``vox_data``
+       - 502.0 to 540.0
+       - 504.5 to 546.2
+       - 274.5 to 303.6
+       - 268.8 to 298.5
+     * - ``ring_in_valid``, ``ring_in_data``
+       - 183.5 to 186.6
+       - 178.3 to 181.2
+       - 95.3 to 97.8
+       - 96.8 to 99.1
+     * - ``ring_out_valid``, ``ring_out_data``
+       - 184.8 to 185.4
+       - 178.9 to 179.4
+       - 95.7 to 96.3
+       - 97.6 to 98.2
+
+* Inside the top, the registers sit 271 to 352 ps below the clock hub at SS (1.1: 365 to 389
+  ps as group means), and the trunk ahead of the hub carries the rest, 216.5 ps at SS (1.1:
+  133.2 ps). The partitions' ``clk_core`` pins are reached at 277 to 316 ps at SS (1.1: 202 to
+  245 ps), and the partition's own insertion is 254 to 280 ps at SS and 141 to 158 ps at FF
+  (1.1: 276 to 289 and 150 to 160 ps).
+* Power on the workload at TT, by sign-off: the partition draws 47.44 mW (1.1: 48.59 mW) and
+  the whole top 232.50 mW (1.1: 237.52 mW), of which 42.72 mW is the top's own (1.1: 43.17 mW).
+  The goals of 43.7 and 38.8 mW are not met. The static drop is 1.60% on VDD at the top and
+  0.29% in the partition, within the shares of 2.0% and 0.5%.
+* Timing. Sign-off passes at both levels in both modes (top: setup +30.3 ps, hold +14.8 ps;
+  partition: +31.5 and +11.8 ps), and flat timing across the hierarchy gives +6.0 ps setup and
+  +12.3 ps hold in functional mode.
+
+The chip re-times its fabric paths with the new Liberty views and the new netlist and SPEF,
+and changes nothing else. The partition's views replace ``updated/view_engine`` only under the
+1.2 top, since the 1.2 top's clock tree is balanced against them.
+

@@ -37,6 +37,16 @@ specification's lock and the recorded figures compared.
        (``--release``) inside the clean run
      - ``make signoff SIGNOFF_FLAGS=--release`` at 81ba8e6 on an empty build,
        beside the lock, 3 h 0 min 35 s
+   * - 1.2
+     - not yet given
+     - Both levels implemented again on the updated kit for less workload power,
+       with release 1.1's footprint, pins and port clock insertion: designed clock
+       trees, scan chains restitched by clock branch, and a recovery stage on the
+       routed database. It adds ``view_engine_lp`` and ``palani_bp_lp``.
+     - Working runs only: ``view_engine_lp`` SIGNOFF OPEN at 734a11c (power goal
+       pending), ``palani_bp_lp`` at c119bf0 with every check passing but its
+       power goal, since put in ``signoff/pending``
+     - not yet made
 
 Between 813dff7 and 1ba1c77 only run records and the four-state run on the
 routed netlists changed, which ``make signoff`` does not run. The commits up to
@@ -51,3 +61,189 @@ removes. A ``scan_out`` bit carries the last flop of its chain in functional
 mode and is unknown after power-up on 19 of the 21 chains. A core reset that
 catches a tile's last beat on the port leaves ``vox_last`` high for one
 ``clk_core`` cycle after ``vox_valid`` has gone low.
+
+Release 1.2 misses both of its power goals, which stand in ``signoff/pending`` after three
+attempts each (run records *Release 1.2 partition* and *Release 1.2 top*). Its release runs of
+``view_engine_lp`` and ``palani_bp_lp`` cannot give SIGNOFF PASS while those goals are open.
+
+Figures of releases 1.0 and 1.1
+-------------------------------
+
+The original design and the kit update's ECO come from the clean run at 813dff7 (the
+original design's figures repeat those of the clean runs at f9ffd63 and 09bf894), and release
+1.1 from the working build with the sources of e842259 (run record *Functional ECO at the
+outputs*), unless the source says otherwise. Sign-off figures are from whole ``signoff run``
+executions. Slack is the worst over every mode and corner that sign-off times, and the flow's
+own reports add a raised-capacitance SS corner (ss_cap).
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit or goal
+     - view_engine
+     - view_engine, ECO
+     - palani_bp
+     - palani_bp, ECO
+     - 1.1: palani_bp, outputs ECO
+     - source
+   * - clock ``clk_core`` 0.9375 ns (1.0667 GHz): sign-off setup / hold
+     - no negative slack
+     - +73.1 / +9.8 ps
+     - +31.2 / +10.1 ps
+     - +45.0 / +10.5 ps
+     - +42.9 / +12.0 ps
+     - +38.5 / +12.0 ps
+     - whole sign-off runs
+   * - flow report at SS / ss_cap / FF hold
+     - no negative slack
+     - +64.9 / +58.2 / +10.2 ps
+     - +20.9 / +11.3 / +10.8 ps
+     - +18.1 / +16.1 / +12.0 ps
+     - +16.7 / +17.0 / +12.2 ps
+     - +50.2 / +34.4 / +12.2 ps
+     - ``make report STAGE=8_final``
+   * - flat timing across both levels, func: setup SS / hold FF
+     - no negative slack
+     -
+     -
+     - +9.2 / +10.2 ps (shift: +751.7 / +10.2 ps)
+     - +6.2 / +10.8 ps (shift: +748.6 / +10.8 ps)
+     - +20.9 / +10.8 ps (shift: +748.6 / +10.8 ps)
+     - ``make DESIGN=palani_bp flat-timing``
+   * - static drop, VDD / VSS
+     - 2.5% a rail: 0.5% partition, 2.0% top
+     - 0.33% / 0.24%
+     - 0.33% / 0.24%
+     - 1.61% / 1.16%
+     - 1.64% / 1.19%
+     - 1.64% / 1.19%
+     - sign-off ir
+   * - SLVT share of standard cells
+     - at most 32% at each level (design margin 25%)
+     - 6.0%
+     - 6.3%
+     - 10.5%
+     - 10.5%
+     - 10.5%
+     - ``make slvt``
+   * - banned cells of the kit update
+     - 0 after the ECO
+     - 9,677
+     - 0
+     - 0
+     - 0
+     - 0
+     - ``make report``, ECO check
+   * - instances resized or added by the ECO, apart from replacements
+     - at most 4%
+     -
+     - 165 of 32,117 (0.51%)
+     -
+     - 2 of 28,501 (0.01%)
+     - 23 added, 0 resized, moved or removed (basis: 209 instances on the 55 changed nets)
+     - ECO check (``make eco``)
+   * - cells at synthesis
+     - planned 26,000 / 14,000 (first estimate; 20,400 at the first synthesis)
+     - 26,473
+     - same netlist
+     - 20,342
+     - same netlist
+     - 20,365 (the kit update's with the 23 gates)
+     - sign-off figures
+   * - cells over all levels at synthesis
+     - about 118,000
+     -
+     -
+     - 126,234 (20,342 + 4 x 26,473)
+     -
+     -
+     - sign-off figures
+   * - standard cells placed and routed
+     -
+     - 32,109
+     - 33,840, with 1,731 added beside replacements
+     - 28,491
+     - 28,491
+     - 28,514
+     - flow reports
+   * - hold delay cells
+     - aim under 1,500 at the top
+     - 1,916
+     -
+     - 2,197 (pending aim)
+     -
+     - 2,197
+     - ``scripts/hold_cells.tcl``
+   * - voxel-view updates a cycle
+     - at least 1.267
+     -
+     -
+     - 2.0
+     -
+     - 2.0
+     - bench workload run, sign-off figures
+   * - pass efficiency
+     - at least 0.95
+     -
+     -
+     - 1.0
+     -
+     - 1.0
+     - sign-off figures
+   * - engine latency
+     - at most 34 cycles
+     - 30
+     -
+     -
+     -
+     -
+     - ``bp_pkg``
+   * - die
+     - outline frozen at RTL freeze
+     - 97.254 x 135.270 um (13,156 um2, goal at most 13,156)
+     - same
+     - 379.674 x 292.140 um (110,919 um2, goal at most 110,919)
+     - same
+     - same
+     - sign-off goals
+   * - core utilization
+     - 52% at the start
+     - 53.8% placed, 56.7% final (cells, taps, SRAMs)
+     -
+     - 57.3% with the macros
+     -
+     -
+     - floorplan checks, flow reports
+   * - channels between partitions
+     - at most 12 um
+     -
+     -
+     - 11.88 to 11.97 um
+     - same
+     - same
+     - ``make DESIGN=palani_bp check``
+   * - power on the workload (TT)
+     -
+     - 47.7 mW
+     - 48.6 mW
+     - 233.9 mW
+     - 237.5 mW
+     - 237.5 mW
+     - sign-off power
+   * - port registers: clock latency / skew at SS
+     -
+     -
+     -
+     - 486 to 529 ps / at most 40.0 ps (voxel_in)
+     -
+     -
+     - ``make DESIGN=palani_bp port-clocks``
+   * - scan chains, shift simulation
+     - 4 / 21
+     - 4 chains of 1,142 to 1,143
+     - pass
+     - 21 chains (5 of the top, 16 in partitions)
+     - pass
+     - pass, 21 chains through the gates
+     - ``make scan-shift``

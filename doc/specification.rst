@@ -587,8 +587,11 @@ Each SRAM clock pin gets a buffer of its own beside the pin, fed from the
 register tree near it, so that the SRAM is not clocked ahead of its
 registers. Each partition's ``clk_core`` pin is driven from the hub through a
 driver, a repeater in the channel and delay buffers, set so that the
-partition's registers stand where the boundary paths need them. Flat timing
-of the top with the partitions' netlists decides that offset.
+partition's registers stand where the boundary paths need them. The tree
+stage chooses the offset by the slack of the partition's functional pins in
+its timing views, and flat timing of the top with the partitions' netlists
+judges it. The scan pins are left out of that choice, since they shift at
+100 MHz.
 
 The trunk from the port to the hub carries the clock insertion that the chip
 sees (see *Interface and behaviour*, section "Clock insertion at the ports").

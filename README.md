@@ -36,29 +36,27 @@ PASS for all five configurations as release runs, with every own check
 passing, the four-state run on the routed netlists included, in 3 h 0 min 35 s
 (`runs/signoff/release.txt`). `signoff/pending` was empty at that release.
 
-Release 1.2, a power recovery of both levels on the updated kit, is being built
-in `build/lp` (`make DESIGN=X lp-TARGET`, `make lp-signoff`, configurations
-`view_engine_lp` and `palani_bp_lp`; plan in the specification, section "Clock
-trees and workload power", and design review R14 to R28). The 1.2 partition is
-signed off whole at 89f820b on every check but its power goal: 47.44 mW against
-the goal of 43.7 mW (1.1: 48.59 mW), with 870 hold cells (1,916) and 184 clock
-buffers (294), run record *Release 1.2 partition*. That goal stands in
-`signoff/pending` after two attempts. The SRAMs take 33.6 mW of the partition
-and 33.1 mW of the top's own power as sign-off counts them, so both 10% goals
-need a third or more of the rest, which layout alone is not expected to reach
-(run record *Power of release 1.1*). The 1.2 top is not built in `build/lp`
-yet. Its tree stage at d9e9fdf, routed on copies of the 1.2 placement, gave
-649 clock buffers (1.1: 896), 261 to 352 ps from the hub to the registers at
-SS (aim 330 ps), 1,085 hold cells (2,197) and worst slack -29.5 / +11.2 ps
-after the route stage, under the flow's repair constraints. No 1.2 top figure
-is signed off.
+Release 1.2 is a power recovery of both levels on the updated kit, built in
+`build/lp` (`make DESIGN=X lp-TARGET`, configurations `view_engine_lp` and
+`palani_bp_lp`; plan in the specification, section "Clock trees and workload
+power", and design review R14 to R28). Both levels are built and signed off
+whole on every check but their power goals: the partition at 734a11c draws
+47.44 mW against the goal of 43.7 mW (1.1: 48.59 mW), and the top at c119bf0
+draws 42.72 mW of its own against 38.8 mW (1.1: 43.17 mW), run records
+*Release 1.2 partition* and *Release 1.2 top*. Footprint, pins and the port
+registers' clock insertion equal 1.1's, so the chip takes the views in place of
+1.1's. Both goals stand in `signoff/pending` after three attempts each: the
+SRAMs take 33.6 mW of the partition and 33.1 mW of the top's own power as
+sign-off counts them, charged on every clock cycle, and the goals need 27% and
+41% of the rest. Release 1.2 is not yet given: the clean `make signoff` of all
+seven configurations and their release runs have not been made.
 
 Releases are named by commit (`doc/releases.rst`), since tags do not travel
 with the branch.
 
 The machine's `signoff` command is the project's sign-off; only its SIGNOFF
-PASS counts as signed off. `signoff/pending` holds the 1.2 partition's power
-goal alone, and no item is waived.
+PASS counts as signed off. `signoff/pending` holds the two power goals of
+release 1.2 alone, and no item is waived.
 
 RTL freeze: the RTL is frozen at commit 9867681. From there on, an RTL change
 needs a reason from a report, a review or a failing test, written in its
@@ -68,15 +66,19 @@ a copy (`eco/README.rst`), so that the frozen RTL and 1.0 rebuild as they were.
 
 Open items and known weaknesses:
 
-- Hold delay cells at the top: 2,197 (SI 131, D 954, other 1,112), against
-  the aim of 1,500. Restitching the chains by clock branch after the tree
-  took the scan inputs from 5,872 to 131; the rest sit on short functional
-  paths to flops (533 D pins), on the SRAMs' data and address inputs
-  (273 pins) and inside logic cones (472 pins), counted on the clean run's
-  layout. The clock skew behind those paths was not analysed, and no third
-  attempt was made. The partition holds
-  1,916 (SI 1,004, D 544, other 368). See *Scan chains of the top stitched
-  again after the clock tree* in `runs/`.
+- Hold delay cells at the top: 1,528 in release 1.2 (SI 143, D 588, SRAM
+  340, logic 455), 28 over the aim of 1,500, against 2,197 in 1.1. In 1.1
+  restitching the chains by clock branch took the scan inputs from 5,872 to
+  131 (*Scan chains of the top stitched again after the clock tree* in
+  `runs/`). The partition holds 870 in 1.2 (1,916 in 1.1). No further attempt
+  on the top's figure was made.
+- Clock gating inferred in synthesis saved 0.68 mW at the top and 0.10 mW in
+  the partition on measurement builds, and is not in release 1.2 (run records
+  of release 1.2).
+- The flow's final report (`make report`) reads the constraints before the
+  extraction, so its port budgets follow the unextracted clock. On the 1.2 top
+  it reads -4.0 ps at ss_cap on a scan input path, while sign-off's worst
+  setup is +30.3 ps and the recovery stage's +20.0 ps at ss_cap.
 - The top leaves out every cell that the kit update bans from its first
   synthesis, at a measured 6.3 um2 (0.2%) of cell area (specification,
   section on closure).
@@ -101,36 +103,40 @@ Open items and known weaknesses:
 
 ## Targets and results
 
-The 1.1 column is the top after the functional ECO, from the working build with
-the sources of e842259 (run record *Functional ECO at the outputs*); the clean
-run of 1.1 is recorded in `runs/README.rst`. Figures of both the original and the ECO'd design come from the clean run at
-813dff7 (the original design's figures repeat those of the clean runs at f9ffd63 and
-09bf894), unless the source says otherwise. Sign-off figures are from whole `signoff run` executions. Slack is
-the worst over every mode and corner that sign-off times; the flow's own
-reports add a raised-capacitance SS corner (ss_cap).
+Release 1.1 is the kit update's partition (`view_engine_eco`) under the top
+after the functional ECO (`palani_bp_outputs_eco`), with figures of the clean
+runs at 813dff7 and 81ba8e6 and of the run record *Power of release 1.1*.
+Release 1.2 is the working build of 734a11c (partition) and c119bf0 (top),
+run records *Release 1.2 partition* and *Release 1.2 top*. Release 1.0's
+figures are in `doc/releases.rst`. Sign-off figures are from whole `signoff
+run` executions, and slack is the worst over every mode and corner that
+sign-off times.
 
-| target | limit or goal | view_engine | view_engine, ECO | palani_bp | palani_bp, ECO | 1.1: palani_bp, outputs ECO | source |
-|---|---|---|---|---|---|---|---|
-| clock `clk_core` 0.9375 ns (1.0667 GHz): sign-off setup / hold | no negative slack | +73.1 / +9.8 ps | +31.2 / +10.1 ps | +45.0 / +10.5 ps | +42.9 / +12.0 ps | +38.5 / +12.0 ps | whole sign-off runs |
-| flow report at SS / ss_cap / FF hold | no negative slack | +64.9 / +58.2 / +10.2 ps | +20.9 / +11.3 / +10.8 ps | +18.1 / +16.1 / +12.0 ps | +16.7 / +17.0 / +12.2 ps | +50.2 / +34.4 / +12.2 ps | `make report STAGE=8_final` |
-| flat timing across both levels, func: setup SS / hold FF | no negative slack | | | +9.2 / +10.2 ps (shift: +751.7 / +10.2 ps) | +6.2 / +10.8 ps (shift: +748.6 / +10.8 ps) | +20.9 / +10.8 ps (shift: +748.6 / +10.8 ps) | `make DESIGN=palani_bp flat-timing` |
-| static drop, VDD / VSS | 2.5% a rail: 0.5% partition, 2.0% top | 0.33% / 0.24% | 0.33% / 0.24% | 1.61% / 1.16% | 1.64% / 1.19% | 1.64% / 1.19% | sign-off ir |
-| SLVT share of standard cells | at most 32% at each level (design margin 25%) | 6.0% | 6.3% | 10.5% | 10.5% | 10.5% | `make slvt` |
-| banned cells of the kit update | 0 after the ECO | 9,677 | 0 | 0 | 0 | 0 | `make report`, ECO check |
-| instances resized or added by the ECO, apart from replacements | at most 4% | | 165 of 32,117 (0.51%) | | 2 of 28,501 (0.01%) | 23 added, 0 resized, moved or removed (basis: 209 instances on the 55 changed nets) | ECO check (`make eco`) |
-| cells at synthesis | planned 26,000 / 14,000 (first estimate; 20,400 at the first synthesis) | 26,473 | same netlist | 20,342 | same netlist | 20,365 (the kit update's with the 23 gates) | sign-off figures |
-| cells over all levels at synthesis | about 118,000 | | | 126,234 (20,342 + 4 x 26,473) | |  | sign-off figures |
-| standard cells placed and routed | | 32,109 | 33,840, with 1,731 added beside replacements | 28,491 | 28,491 | 28,514 | flow reports |
-| hold delay cells | aim under 1,500 at the top | 1,916 | | 2,197 (pending aim) | | 2,197 | `scripts/hold_cells.tcl` |
-| voxel-view updates a cycle | at least 1.267 | | | 2.0 | | 2.0 | bench workload run, sign-off figures |
-| pass efficiency | at least 0.95 | | | 1.0 | | 1.0 | sign-off figures |
-| engine latency | at most 34 cycles | 30 | | | |  | `bp_pkg` |
-| die | outline frozen at RTL freeze | 97.254 x 135.270 um (13,156 um2, goal at most 13,156) | same | 379.674 x 292.140 um (110,919 um2, goal at most 110,919) | same | same | sign-off goals |
-| core utilization | 52% at the start | 53.8% placed, 56.7% final (cells, taps, SRAMs) | | 57.3% with the macros | |  | floorplan checks, flow reports |
-| channels between partitions | at most 12 um | | | 11.88 to 11.97 um | same | same | `make DESIGN=palani_bp check` |
-| power on the workload (TT) | | 47.7 mW | 48.6 mW | 233.9 mW | 237.5 mW | 237.5 mW | sign-off power |
-| port registers: clock latency / skew at SS | | | | 486 to 529 ps / at most 40.0 ps (voxel_in) | |  | `make DESIGN=palani_bp port-clocks` |
-| scan chains, shift simulation | 4 / 21 | 4 chains of 1,142 to 1,143 | pass | 21 chains (5 of the top, 16 in partitions) | pass | pass, 21 chains through the gates | `make scan-shift` |
+| target | limit or goal | 1.1 view_engine | 1.1 palani_bp | 1.2 view_engine | 1.2 palani_bp | source |
+|---|---|---|---|---|---|---|
+| clock `clk_core` 0.9375 ns (1.0667 GHz): sign-off setup / hold | no negative slack | +31.2 / +10.1 ps | +38.5 / +12.0 ps | +31.5 / +11.8 ps | +30.3 / +14.8 ps | whole sign-off runs |
+| flat timing across both levels: func setup SS / hold FF, shift setup | no negative slack | | +20.9 / +10.8 ps, +748.6 ps | | +6.0 / +12.3 ps, +742.7 ps | `make DESIGN=palani_bp flat-timing` (1.2: `lp-flat-timing`) |
+| power on the workload (TT) | 1.2: partition at most 43.7 mW | 48.59 mW | 237.52 mW | 47.44 mW (pending) | 232.50 mW | sign-off power |
+| top's own power (whole top less four partitions) | 1.2: at most 38.8 mW | | 43.17 mW | | 42.72 mW (pending) | sign-off goal formula |
+| power outside the SRAMs: clock / sequential / combinational | | 2.46 / 6.11 / 6.39 mW | 3.00 / 5.00 / 2.10 mW | 2.34 / 6.07 / 5.40 mW | 2.70 / 4.98 / 1.97 mW | sign-off power |
+| clock buffers | | 294 | 896 | 184 | 715 | `scripts/power_breakdown.py` |
+| registers below the top's clock hub at SS | aim at most 330 ps | | 365 to 389 ps (group means) | | 271 to 352 ps | `make DESIGN=palani_bp clock-insertion` |
+| port registers' clock latency, each group's earliest and latest | 1.2 within 10 ps of 1.1 at SS and FF | | 183.5 to 540.0 ps at SS by group, see `doc/interface.rst` | | within 10 ps of 1.1 in every group (`doc/integration.rst`) | `make DESIGN=palani_bp port-clocks` |
+| hold delay cells | aim 1,000 in the partition, 1,500 at the top | 1,916 | 2,197 | 870 | 1,528 | `scripts/hold_classes.tcl` |
+| static drop, VDD / VSS | 2.5% a rail: 0.5% partition, 2.0% top | 0.33% / 0.24% | 1.64% / 1.19% | 0.29% / 0.26% | 1.60% / 1.16% | sign-off ir |
+| SLVT share of standard cells | at most 32% at each level | 6.3% | 10.5% | 4.1% | 5.8% | `make slvt` |
+| banned cells of the kit update | 0 | 0 | 0 | 0 | 0 | `make report`, each 1.2 stage's save |
+| cells at synthesis | planned 26,000 / 14,000 (first estimate) | 26,473 | 20,365 | 26,259 | 20,600 | sign-off figures |
+| standard cells placed and routed | | 33,840 | 28,514 | 30,836 | 28,832 | flow reports |
+| voxel-view updates a cycle | at least 1.267 | | 2.0 | | 2.0 | bench workload run, sign-off figures |
+| pass efficiency | at least 0.95 | | 1.0 | | 1.0 | sign-off figures |
+| engine latency | at most 34 cycles | 30 | | 30 | | `bp_pkg` |
+| die | outline frozen at RTL freeze | 97.254 x 135.270 um | 379.674 x 292.140 um | same | same | sign-off goals, floorplan comparison |
+| footprint and pins against 1.1 | unchanged | | | 0 differences | 0 differences | `lp-floorplan-compare`, `lp-lef-compare` |
+| core utilization | 52% at the start, at most 70% finished | 58.3% finished | 57.3% with the macros | 55.6% finished | 57.2% with the macros | floorplan checks, flow reports |
+| channels between partitions | at most 12 um | | 11.88 to 11.97 um | | 11.88 to 11.97 um | floorplan checks |
+| scan chains, shift simulation | 4 / 21 | pass, 4 chains of 1,142 to 1,143 | pass, 21 chains through the gates | pass | pass, 21 chains through the gates | `make scan-shift` |
+| equivalence of the final netlist with the RTL | proved | | proved | proved | proved | `make final-equivalence` (1.2) |
 
 ## Building
 
