@@ -213,7 +213,9 @@ at most 38.8), which now stands in ``signoff/pending``, and ``levels`` is open b
 partition's own run is open on its power goal. The same checks of the project pass on this
 build: floorplan and LEF comparison with 1.1, SLVT (5.8%), equivalence of the final netlist with
 the patched RTL, scan shift through all 21 chains and the ``scan_out`` gates (25,112 flops),
-four states from power-up on both routed netlists, and flat timing in both modes.
+four states from power-up on both routed netlists, and flat timing in both modes. Sign-off's
+netlist simulation ran the bench's twelve runs, ``last_beat_reset`` included, on the
+synthesized and on the final netlist, and all passed.
 
 Not run on this build: sign-off of the inferred-gating build as a whole, and a clean rebuild
 of all levels (the release run).
