@@ -38,15 +38,17 @@ specification's lock and the recorded figures compared.
      - ``make signoff SIGNOFF_FLAGS=--release`` at 81ba8e6 on an empty build,
        beside the lock, 3 h 0 min 35 s
    * - 1.2
-     - not yet given
+     - not given: its power goals are not met
      - Both levels implemented again on the updated kit for less workload power,
        with release 1.1's footprint, pins and port clock insertion: designed clock
        trees, scan chains restitched by clock branch, and a recovery stage on the
        routed database. It adds ``view_engine_lp`` and ``palani_bp_lp``.
-     - Working runs only: ``view_engine_lp`` SIGNOFF OPEN at 734a11c (power goal
-       pending), ``palani_bp_lp`` at c119bf0 with every check passing but its
-       power goal, since put in ``signoff/pending``
-     - not yet made
+     - From the release runs inside the clean run: SIGNOFF PASS for the five
+       configurations of 1.1; SIGNOFF FAIL for ``view_engine_lp`` and
+       ``palani_bp_lp`` on their power goals alone (and the top's ``levels`` on
+       the partition's verdict), every other check passing
+     - ``make signoff SIGNOFF_FLAGS=--release`` at 243036c on an empty build,
+       beside the lock, 3 h 7 min 7 s
 
 Between 813dff7 and 1ba1c77 only run records and the four-state run on the
 routed netlists changed, which ``make signoff`` does not run. The commits up to

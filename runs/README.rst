@@ -67,6 +67,25 @@ the same, then the hand-off views.
        floorplan checks of the ECO'd layouts and the four-state runs included), and
        ``make handoff`` after them (``signoff/release.txt``)
 
+.. list-table:: release 1.2
+   :header-rows: 1
+
+   * - commit
+     - wall time
+     - result
+   * - 243036c
+     - 3 h 7 min 7 s
+     - ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` in a clone beside the specification's
+       lock, the builds with their own checks and the sign-off runs in two chains side by side
+       (the builds were done after 45 minutes). SIGNOFF PASS for ``view_engine``,
+       ``palani_bp``, ``view_engine_eco``, ``palani_bp_eco`` and ``palani_bp_outputs_eco`` with
+       the lock and the record compared. ``view_engine_lp`` and ``palani_bp_lp`` gave SIGNOFF
+       FAIL on their power goals alone, which a release run does not accept as pending, and
+       the top's ``levels`` check failed on the partition's verdict. Every own check passed,
+       and the 1.2 netlists equal those of the working build that was signed off (same
+       digests). make stopped before ``make handoff``, because two runs failed
+       (``signoff/release.txt``)
+
 Figures of the clean runs (flow reports, the project's scripts and whole sign-off runs; slack in
 ps; the original design from f9ffd63, which 09bf894 and 813dff7 repeat, and the ECO from
 813dff7):

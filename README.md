@@ -48,8 +48,10 @@ registers' clock insertion equal 1.1's, so the chip takes the views in place of
 1.1's. Both goals stand in `signoff/pending` after three attempts each: the
 SRAMs take 33.6 mW of the partition and 33.1 mW of the top's own power as
 sign-off counts them, charged on every clock cycle, and the goals need 27% and
-41% of the rest. Release 1.2 is not yet given: the clean `make signoff` of all
-seven configurations and their release runs have not been made.
+41% of the rest. A clean `make signoff SIGNOFF_FLAGS=--release` at 243036c
+(3 h 7 min 7 s, levels side by side) rebuilt all seven configurations: the five
+of 1.0 and 1.1 gave SIGNOFF PASS as release runs, and the two of 1.2 passed every
+check but their power goals, so release 1.2 is not given (`doc/releases.rst`).
 
 Releases are named by commit (`doc/releases.rst`), since tags do not travel
 with the branch.
