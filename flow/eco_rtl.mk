@@ -17,3 +17,22 @@ $(ECO_RTL_DIR)/patched: $(ECO_RTL_DIR)/sources.stamp
 	@cp -r rtl tb $(ECO_RTL_DIR)/
 	@patch -s -d $(ECO_RTL_DIR) -p1 -F 0 -r - < $(ECO_RTL_PATCH)
 	@touch $@
+
+# Release 1.2's RTL: release 1.1's patched copy with the SRAM clock enables applied after it,
+# under the same rules, in a folder of its own so that 1.0 and 1.1 read nothing of it
+LP_RTL_DIR ?= build/lp_rtl/src
+LP_RTL_PATCH := eco/sram_clock_enable.patch
+
+.PHONY: lp-rtl
+lp-rtl: $(LP_RTL_DIR)/patched
+
+$(LP_RTL_DIR)/sources.stamp: FORCE
+	$(call content_stamp,$(ECO_RTL_PATCH) $(LP_RTL_PATCH) $(ECO_RTL_SOURCES))
+
+$(LP_RTL_DIR)/patched: $(LP_RTL_DIR)/sources.stamp
+	@echo "lp-rtl: $(ECO_RTL_PATCH) and then $(LP_RTL_PATCH) on a copy of rtl/ and tb/ in $(LP_RTL_DIR)"
+	@rm -rf $@ $(LP_RTL_DIR)/rtl $(LP_RTL_DIR)/tb
+	@cp -r rtl tb $(LP_RTL_DIR)/
+	@patch -s -d $(LP_RTL_DIR) -p1 -F 0 -r - < $(ECO_RTL_PATCH)
+	@patch -s -d $(LP_RTL_DIR) -p1 -F 0 -r - < $(LP_RTL_PATCH)
+	@touch $@

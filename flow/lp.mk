@@ -8,7 +8,7 @@ LP_FLAGS = LP=1 PLATFORM_DIR=$(KIT_DIR) BUILD=build/lp/$(DESIGN) $(if $(SYNTH_BL
 
 # make DESIGN=X lp-TARGET runs TARGET of the 1.2 build of level X
 .PHONY: lp-prepare
-lp-prepare: kit eco-rtl
+lp-prepare: kit eco-rtl lp-rtl
 	$(MAKE) DESIGN=$(DESIGN) floorplan
 lp-%: lp-prepare
 	$(MAKE) DESIGN=$(DESIGN) $(LP_FLAGS) $*

@@ -1,5 +1,5 @@
 include = "signoff/palani_bp.limits.toml"
-design = "designs/palani_bp_outputs_eco.json"
+design = "designs/palani_bp_lp.json"
 name = "palani_bp_lp"
 
 # release 1.2: the top implemented again on the updated kit for less power, from the RTL with
@@ -111,15 +111,15 @@ report = "build/signoff/view_engine_lp/report.json"
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["tb/ram/fakeram_256x64.sv"]
+model = ["tb/ram/fakeram_256x64.sv", "tb/checks/sram_clock_check.sv"]
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["tb/ram/fakeram_256x128.sv"]
+model = ["tb/ram/fakeram_256x128.sv", "tb/checks/sram_clock_check.sv"]
 
 [[macro]]
 name = "fakeram7_256x32"
-model = ["tb/ram/fakeram7_256x32.sv"]
+model = ["tb/ram/fakeram7_256x32.sv", "tb/checks/sram_clock_check.sv"]
 
 [[crossing]]
 scheme = "synchroniser"

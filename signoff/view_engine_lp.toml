@@ -1,5 +1,5 @@
 include = "signoff/view_engine.limits.toml"
-design = "designs/view_engine.json"
+design = "designs/view_engine_lp.json"
 name = "view_engine_lp"
 
 # release 1.2: the partition implemented again on the updated copy of the kit (make kit) for
@@ -112,16 +112,16 @@ load_ff = 10.0
 
 [[macro]]
 name = "fakeram7_256x32"
-model = ["tb/ram/fakeram7_256x32.sv"]
+model = ["tb/ram/fakeram7_256x32.sv", "tb/checks/sram_clock_check.sv"]
 
 # memories of the top, which the top's testbench brings along
 [[macro]]
 name = "fakeram_256x64"
-model = ["tb/ram/fakeram_256x64.sv"]
+model = ["tb/ram/fakeram_256x64.sv", "tb/checks/sram_clock_check.sv"]
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["tb/ram/fakeram_256x128.sv"]
+model = ["tb/ram/fakeram_256x128.sv", "tb/checks/sram_clock_check.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -2,8 +2,10 @@
 FLOW_SCRIPTS := flow/lp/palani_bp
 LP_SETTINGS := flow/lp/palani_bp.mk flow/lp.mk flow/lp/common/setup.tcl
 
-# the functional change of release 1.1 at the outputs
-RTL_FILES := $(patsubst rtl/vox_egress.sv,build/eco_outputs/src/rtl/vox_egress.sv,$(RTL_FILES))
+# release 1.2's RTL (make lp-rtl): the functional change of release 1.1 at the outputs, and SRAM
+# wrappers that clock their macros through clock gates
+LP_RTL_CHANGED := rtl/vox_egress.sv rtl/sram_256x64.sv rtl/sram_256x128.sv
+RTL_FILES := $(foreach file,$(RTL_FILES),$(if $(filter $(file),$(LP_RTL_CHANGED)),build/lp_rtl/src/$(file),$(file)))
 
 # The pins are read from release 1.0's floorplan, which 1.1 kept.
 PIN_SOURCE := build/palani_bp/2_floorplan.def

@@ -2,6 +2,9 @@
 FLOW_SCRIPTS := flow/lp/view_engine
 LP_SETTINGS := flow/lp/view_engine.mk flow/lp.mk flow/lp/common/setup.tcl
 
+# release 1.2's RTL, whose SRAM wrapper clocks its macro through a clock gate (make lp-rtl)
+RTL_FILES := $(patsubst rtl/sram_256x32.sv,build/lp_rtl/src/rtl/sram_256x32.sv,$(RTL_FILES))
+
 # the kit update's banned cells are left out of synthesis and of every layout stage
 export DONT_USE_CELLS := $(DONT_USE_CELLS) $(BANNED_CELLS)
 

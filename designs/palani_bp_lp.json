@@ -1,0 +1,111 @@
+{
+  "top": "palani_bp",
+  "files": [
+    "rtl/bp_pkg.sv",
+    "rtl/clock_gate.sv",
+    "build/lp_rtl/src/rtl/sram_256x32.sv",
+    "rtl/engine_coordinates.sv",
+    "rtl/engine_delay.sv",
+    "rtl/engine_input.sv",
+    "rtl/engine_interpolate.sv",
+    "rtl/engine_output.sv",
+    "rtl/engine_params.sv",
+    "rtl/engine_project.sv",
+    "rtl/engine_recip_table.sv",
+    "rtl/engine_reciprocal.sv",
+    "rtl/engine_weight.sv",
+    "rtl/engine_window.sv",
+    "rtl/view_engine.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "build/lp_rtl/src/rtl/sram_256x64.sv",
+    "build/lp_rtl/src/rtl/sram_256x128.sv",
+    "rtl/handshake_sender.sv",
+    "rtl/handshake_receiver.sv",
+    "rtl/ring_node.sv",
+    "rtl/ring_sync.sv",
+    "rtl/load_ingress.sv",
+    "rtl/tile_sequencer.sv",
+    "rtl/ctrl_fetch.sv",
+    "rtl/disp_interp.sv",
+    "rtl/pos_broadcast.sv",
+    "rtl/contrib_sum.sv",
+    "rtl/voxel_accum.sv",
+    "build/lp_rtl/src/rtl/vox_egress.sv",
+    "rtl/palani_bp.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.9375,
+      "target_ns": 0.9375
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "palani_bp_tb",
+    "files": [
+      "model/bp_model_pkg.sv",
+      "tb/palani_bp_scene_pkg.sv",
+      "tb/palani_bp_source_pkg.sv",
+      "build/lp_rtl/src/tb/palani_bp_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=passes",
+      "+test=edges",
+      "+test=backpressure",
+      "+test=lockstep",
+      "+test=ring",
+      "+test=core_reset",
+      "+test=last_beat_reset",
+      "+test=ring_reset",
+      "+test=protocol",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/bp_model_pkg.sv",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeram7_256x32",
+    "view_engine"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/palani_bp.mk",
+    "sdc": [
+      "constraints/palani_bp.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_updates_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
