@@ -6,9 +6,10 @@
 //     left open, a gate enabled a cycle early (the register's next state), or no gate at all;
 //   - chip enable falls only together with a rising edge, in the same time step: the cycle whose
 //     enable was high ends with its edge, unless the gate stopped that edge.
-// Checks start with the macro's first rising edge whose chip enable is known. At the end of a run
-// it prints the macro's rising edges and the time that chip enable was high, from which the run
-// record takes each macro's enable duty and clock-pin toggles.
+// Checks start with the macro's first rising edge whose chip enable is known, or with the first
+// rise of chip enable, so that a macro whose gate never passes an edge is seen too. At the end of
+// a run it prints the macro's rising edges and the time that chip enable was high, from which the
+// run record takes each macro's enable duty and clock-pin toggles.
 module sram_clock_check (
   input logic clk,
   input logic ce_in
@@ -43,6 +44,9 @@ module sram_clock_check (
   end
 
   always @(ce_in) begin
+    if (ce_in === 1'b1) begin
+      armed = 1'b1;
+    end
     if (armed) begin
       if (ce_in === 1'b1) begin
         high_since = $realtime;
