@@ -141,9 +141,9 @@ def classify(line):
     wrapper = re.search(r"(sram_256x\d+\.sv:\d+): Assertion failed in \w+\.(\S+):", line)
     if wrapper:
         return "assertion", f"{wrapper.group(1)} assertion failed in {wrapper.group(2)}"
-    macro = re.search(r"SRAM clock: \w+\.(\S+?)\.u_clock_check(\.miss)? (.*)", line)
+    macro = re.search(r"SRAM clock: \w+\.(\S+?)\.u_clock_check(\.miss)? (.*) at (\d+)", line)
     if macro:
-        return "macro", f"{macro.group(3)} in {macro.group(1)}"
+        return "macro", f"{macro.group(3)} (at {macro.group(4)} ps in {macro.group(1)})"
     if "sram_clock_check.sv" in line:
         return "macro", line.strip()
     bench = re.search(r"palani_bp_tb\.sv:\d+: .*?\.fail: (.*)", line)
@@ -171,8 +171,10 @@ def run(design, binary, folder, test, timeout):
                 if check:
                     counts[check] += 1
                     if check not in shown:
-                        shown[check] = message
+                        shown[check] = [message]
                         order.append(check)
+                    elif check == "macro" and all(message.split(" (")[0] not in seen for seen in shown[check]):
+                        shown[check].append(message)
                     # an open gate fails every idle cycle of every macro
                     if counts[check] > 20:
                         continue
@@ -191,12 +193,12 @@ def run(design, binary, folder, test, timeout):
     missed = [clock for clock in clocks if clock[2]]
     counts["macro"] = max(counts["macro"], sum(clock[2] for clock in missed))
     if counts["macro"] and "macro" not in order:
-        shown["macro"] = "misses counted at the end of the run"
+        shown["macro"] = ["misses counted at the end of the run"]
         order.append("macro")
     if not last.startswith("BENCH PASS") or code is None:
         counts["bench"] = max(counts["bench"], 1)
         if "bench" not in shown:
-            shown["bench"] = (last or "no BENCH line") if code is not None else f"no end after {timeout} s"
+            shown["bench"] = [(last or "no BENCH line") if code is not None else f"no end after {timeout} s"]
             order.append("bench")
     return {"code": code, "last": last, "counts": counts, "shown": shown, "order": order, "clocks": clocks,
             "missed": missed}
@@ -218,13 +220,13 @@ def judge(fault, result, macros):
         for check in CHECKS:
             if counts[check]:
                 unit = "misses" if check == "macro" else "errors"
-                lines.append(f"{CHECKS[check]}: {counts[check]} {unit}, first: {result['shown'][check]}")
+                lines.append(f"{CHECKS[check]}: {counts[check]} {unit}, first: {'; '.join(result['shown'][check])}")
             else:
                 lines.append(f"{CHECKS[check]}: silent{'  (expected to catch it)' if check in expected else ''}")
         if result["missed"]:
             lines.append(f"macro check: misses at {len(result['missed'])} of {len(result['clocks'])} macros")
         if counts["other"]:
-            lines.append(f"other errors: {counts['other']}, first: {result['shown']['other']}")
+            lines.append(f"other errors: {counts['other']}, first: {result['shown']['other'][0]}")
     if passed:
         return right, "passes", lines
     caught = ", ".join(CHECKS[check] for check in fired) or "nothing"
