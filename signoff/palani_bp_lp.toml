@@ -242,3 +242,34 @@ build = "python3 tests/cases/eco_floorplan_faults.py --write move_pin build/lp/p
 command = "make -o build/lp/palani_bp/8_final.def DESIGN=palani_bp LP=1 PLATFORM_DIR=build/kit/asap7_update BUILD=build/lp/palani_bp ENGINE_VIEWS=build/lp/view_engine/views floorplan-compare"
 says = "the frozen layout has it at"
 needs = ["build/lp/palani_bp/8_final.def", "build/eco_outputs/palani_bp/8_final.def", "build/kit/asap7_update/KIT_UPDATE", "build/kit/asap7_update/lef/*", "build/lp/view_engine/views/*", "build/eco/view_engine/views/*"]
+
+# the SRAM clock gates, planted in the patched wrappers and run on the workload: a gate held open,
+# a macro clocked by clk as in release 1.1, a gate held shut, and a gate enabled by the enable
+# register's next state (which needs the parents to pass that state in)
+[[fault]]
+name = "lp_sram_gate_open"
+build = "python3 tests/cases/sram_clock_faults.py --write open"
+command = "python3 tests/cases/sram_clock_faults.py clean"
+says = "assertion failed in"
+needs = ["build/lp_rtl/src/rtl/*", "build/lp_rtl/src/tb/*", "build/kit/asap7_update/verilog/stdcell/*"]
+
+[[fault]]
+name = "lp_sram_gate_ungated"
+build = "python3 tests/cases/sram_clock_faults.py --write ungated"
+command = "python3 tests/cases/sram_clock_faults.py clean"
+says = "got a clock edge with chip enable low"
+needs = ["build/lp_rtl/src/rtl/*", "build/lp_rtl/src/tb/*", "build/kit/asap7_update/verilog/stdcell/*"]
+
+[[fault]]
+name = "lp_sram_gate_stopped"
+build = "python3 tests/cases/sram_clock_faults.py --write stopped"
+command = "python3 tests/cases/sram_clock_faults.py clean"
+says = "saw chip enable fall without a clock edge"
+needs = ["build/lp_rtl/src/rtl/*", "build/lp_rtl/src/tb/*", "build/kit/asap7_update/verilog/stdcell/*"]
+
+[[fault]]
+name = "lp_sram_gate_early"
+build = "python3 tests/cases/sram_clock_faults.py --write early"
+command = "python3 tests/cases/sram_clock_faults.py clean"
+says = "got a clock edge with chip enable low"
+needs = ["build/lp_rtl/src/rtl/*", "build/lp_rtl/src/tb/*", "build/kit/asap7_update/verilog/stdcell/*"]
