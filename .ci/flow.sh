@@ -6,15 +6,22 @@ export TMPDIR=/tmp
 threads=${CI_THREADS:-8}
 
 # function: lock, descriptions, bench, coverage and mutants of the RTL as it now stands, which is
-# the frozen RTL with the functional ECO's patch. Its configuration reads the kit update's Liberty
+# release 1.2's patched copy with the SRAM clock gates. Its configuration reads the kit update's
+# Liberty
 make THREADS=$threads kit
 make eco-rtl
-.ci/signoff_only.sh signoff/palani_bp_outputs_eco.toml build/ci/function -j "$threads" \
+make lp-rtl
+.ci/signoff_only.sh signoff/palani_bp_lp.toml build/ci/function -j "$threads" \
   --only lock,design,bench,coverage,mutants
-make DESIGN=palani_bp THREADS=$threads four-state-outputs
 
-# the frozen RTL's coverage and mutants are left to the run above, which differs from it in one
-# line, because at 4 threads they would add about 5 minutes
+# planted faults of the SRAM clock gates, because an open gate changes no port and sign-off sets
+# its mutant aside
+tests/cases/sram_clock_faults.py --work build/ci/sram_clock_faults --jobs "$threads" --threads 1
+
+# release 1.1's RTL and the frozen RTL keep their bench runs. Their coverage and mutants are left to
+# the run above, since they differ from it in the SRAM wrappers and, for the frozen RTL, one line
+.ci/signoff_only.sh signoff/palani_bp_outputs_eco.toml build/ci/function_outputs -j "$threads" --only lock,design,bench
+make DESIGN=palani_bp THREADS=$threads four-state-outputs
 .ci/signoff_only.sh signoff/palani_bp.toml build/ci/function_frozen -j "$threads" --only lock,design,bench
 .ci/signoff_only.sh signoff/view_engine.toml build/ci/engine_design --only lock,design
 
