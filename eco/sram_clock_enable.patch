@@ -2,7 +2,8 @@ Release 1.2: each SRAM wrapper clocks its macro through a kit clock gate enabled
 chip enable of the access's own cycle, with its test enable tied low, so that an idle SRAM
 and every SRAM in scan shift get no clock edge. Applied after outputs.patch to a copy of the
 sources (make lp-rtl). The reason is the run record "Power of release 1.1" and design review
-R19; the plan is the specification's section "Release 1.2: SRAM clock enables".
+R19; the change is described in the specification, sections "Memories" and "Clock trees
+and workload power".
 
 --- a/rtl/sram_256x32.sv
 +++ b/rtl/sram_256x32.sv
@@ -32,14 +33,22 @@ R19; the plan is the specification's section "Release 1.2: SRAM clock enables".
      .ce_in  (chip_enable),
      .we_in  (write),
      .addr_in(address),
-@@ -22,4 +35,9 @@
+@@ -22,4 +35,17 @@
      .rd_out (read_data)
    );
  
 +  // simulation only: an edge reaches the macro exactly in the cycles whose chip enable was high.
 +  // Sampled at the falling edge, ram_clk is high when the rising edge before it passed the gate,
-+  // and $past(chip_enable) is the enable of the low phase before that edge.
-+  assert property (@(negedge clk) ram_clk == $past(chip_enable));
++  // and $past(chip_enable) is the enable of the low phase before that edge. The gate's latch
++  // may power up in any state, so the check starts at the second edge. gate_settled feeds only
++  // the assertion, so synthesis leaves no cell for it
++  bit [1:0] gate_settled = 2'b00;
++
++  always_ff @(posedge clk) begin
++    gate_settled <= {gate_settled[0], 1'b1};
++  end
++
++  assert property (@(negedge clk) disable iff (!gate_settled[1]) ram_clk == $past(chip_enable));
 +
  endmodule
 --- a/rtl/sram_256x64.sv
@@ -70,14 +79,22 @@ R19; the plan is the specification's section "Release 1.2: SRAM clock enables".
      .ce_in  (chip_enable),
      .we_in  (write),
      .addr_in(address),
-@@ -22,4 +35,9 @@
+@@ -22,4 +35,17 @@
      .rd_out (read_data)
    );
  
 +  // simulation only: an edge reaches the macro exactly in the cycles whose chip enable was high.
 +  // Sampled at the falling edge, ram_clk is high when the rising edge before it passed the gate,
-+  // and $past(chip_enable) is the enable of the low phase before that edge.
-+  assert property (@(negedge clk) ram_clk == $past(chip_enable));
++  // and $past(chip_enable) is the enable of the low phase before that edge. The gate's latch
++  // may power up in any state, so the check starts at the second edge. gate_settled feeds only
++  // the assertion, so synthesis leaves no cell for it
++  bit [1:0] gate_settled = 2'b00;
++
++  always_ff @(posedge clk) begin
++    gate_settled <= {gate_settled[0], 1'b1};
++  end
++
++  assert property (@(negedge clk) disable iff (!gate_settled[1]) ram_clk == $past(chip_enable));
 +
  endmodule
 --- a/rtl/sram_256x128.sv
@@ -108,13 +125,21 @@ R19; the plan is the specification's section "Release 1.2: SRAM clock enables".
      .ce_in  (chip_enable),
      .we_in  (write),
      .addr_in(address),
-@@ -22,4 +35,9 @@
+@@ -22,4 +35,17 @@
      .rd_out (read_data)
    );
  
 +  // simulation only: an edge reaches the macro exactly in the cycles whose chip enable was high.
 +  // Sampled at the falling edge, ram_clk is high when the rising edge before it passed the gate,
-+  // and $past(chip_enable) is the enable of the low phase before that edge.
-+  assert property (@(negedge clk) ram_clk == $past(chip_enable));
++  // and $past(chip_enable) is the enable of the low phase before that edge. The gate's latch
++  // may power up in any state, so the check starts at the second edge. gate_settled feeds only
++  // the assertion, so synthesis leaves no cell for it
++  bit [1:0] gate_settled = 2'b00;
++
++  always_ff @(posedge clk) begin
++    gate_settled <= {gate_settled[0], 1'b1};
++  end
++
++  assert property (@(negedge clk) disable iff (!gate_settled[1]) ram_clk == $past(chip_enable));
 +
  endmodule
