@@ -83,8 +83,30 @@ proc clock_gates_by_depth {block} {
   return [lmap entry [lsort -integer -decreasing -index 0 [lsort -index 1 $gates]] {lindex $entry 2}]
 }
 
+# SRAM gates
+# Release 1.2's SRAM wrappers clock each macro through a gate of its own, whose only sink is the
+# macro's clock pin. Returns that pin's macro, or "" for a gate that clocks anything else.
+proc gate_macro {gate} {
+  set sinks [clock_gate_sinks $gate]
+  if {[llength $sinks] != 1} {
+    return ""
+  }
+  set inst [[lindex $sinks 0] getInst]
+  return [expr {[[$inst getMaster] isBlock] ? $inst : ""}]
+}
+
+# a point 1 um in front of the macro's clock pin, on the side of the macro where the pin lies,
+# in microns
+proc beside_macro_pin {macro pin_name} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  lassign [[$macro findITerm $pin_name] getAvgXY] found pin_x pin_y
+  set box [$macro getBBox]
+  set side [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
+  return [list [expr {double($pin_x) / $dbu + $side * 1.0}] [expr {double($pin_y) / $dbu}]]
+}
+
 # Each gate is moved to the centroid of the pins that it clocks, and the design is then
-# legalised. Gates are never copied here, because a copied gate needs an equivalence proof of
+# legalised. An SRAM's gate goes in front of the macro's clock pin. Gates are never copied here, because a copied gate needs an equivalence proof of
 # its own first. Returns {gate sinks distance_um} for each move.
 proc place_clock_gates {} {
   set block [ord::get_db_block]
@@ -109,6 +131,12 @@ proc place_clock_gates {} {
     set master [$gate getMaster]
     set x [expr {round($sum_x / [llength $sinks] - [$master getWidth] / 2.0)}]
     set y [expr {round($sum_y / [llength $sinks] - [$master getHeight] / 2.0)}]
+    set macro [gate_macro $gate]
+    if {$macro ne ""} {
+      lassign [beside_macro_pin $macro [[[lindex $sinks 0] getMTerm] getName]] x y
+      set x [expr {round($x * $dbu - [$master getWidth] / 2.0)}]
+      set y [expr {round($y * $dbu - [$master getHeight] / 2.0)}]
+    }
     lassign [$gate getLocation] old_x old_y
     $gate setLocation $x $y
     $gate setPlacementStatus PLACED
@@ -174,8 +202,9 @@ proc clock_cell_load_slew {inst} {
 # One leaf buffer for each cluster of a gate's sinks, at the cluster's centroid, and one driver
 # beside a gate that has more than one leaf. The tree builder put a root buffer and two more
 # levels under every gate, with single-fanout buffers among them, and its balance then delayed
-# the ungated registers to match. A leaf takes the first of leaf_cells that holds the slew at
-# its sinks within max_slew. Returns the new buffers.
+# the ungated registers to match. An SRAM's gate drives its macro's pin alone, with no leaf. A
+# leaf takes the first of leaf_cells that holds the slew at its sinks within max_slew. Returns
+# the new buffers.
 proc build_gate_leaves {size leaf_cells driver_cell max_slew} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
@@ -183,7 +212,7 @@ proc build_gate_leaves {size leaf_cells driver_cell max_slew} {
   set drivers {}
   foreach gate [clock_gates_by_depth $block] {
     set sinks [clock_gate_sinks $gate]
-    if {![llength $sinks]} {
+    if {![llength $sinks] || [gate_macro $gate] ne ""} {
       continue
     }
     set clusters [split_sinks $sinks $size]
@@ -235,4 +264,27 @@ proc build_gate_leaves {size leaf_cells driver_cell max_slew} {
   puts "gate leaves: [join [lmap {cell count} $sizes {format "%d %s" $count $cell}] {, }]"
   detailed_placement
   return [concat $drivers $leaves]
+}
+
+# Each SRAM's gate takes the first of gate_cells that holds the slew at its macro's clock pin
+# within max_slew: the pin's 25 fF gave 386 ps of slew behind ICGx1, and a tree built before
+# the gate was sized tapped the gate early by that delay. Needs the clocks propagated and the
+# parasitics estimated.
+proc size_sram_gates {gate_cells max_slew} {
+  set block [ord::get_db_block]
+  foreach gate [clock_gates_by_depth $block] {
+    if {[gate_macro $gate] eq ""} {
+      continue
+    }
+    set cell [get_cells [$gate getName]]
+    foreach master $gate_cells {
+      if {[clock_cell_load_slew $gate] <= $max_slew} {
+        break
+      }
+      replace_cell $cell $master
+      estimate_parasitics -placement
+    }
+    puts [format "SRAM gate %s: %s, slew %.1f ps at the macro" [string map {\\ {}} [$gate getName]] \
+      [[$gate getMaster] getName] [clock_cell_load_slew $gate]]
+  }
 }

@@ -19,29 +19,20 @@ proc latency_at {pin scene} {
   return [expr {($early + $late) / 2.0}]
 }
 
-# SRAM clock buffers
-# Each SRAM gets a buffer of its own beside its clock pin, which the tree takes as one more
-# register sink, as in release 1.1. A macro tree of its own clocked the SRAMs well before
-# their flops.
+# SRAM clock gates
+# Each SRAM is clocked through a gate of its own (release 1.2's RTL), which place_clock_gates
+# puts in front of the macro's clock pin and the tree takes as one more sink, as it took 1.1's
+# SRAM buffer. A macro tree of its own clocked the SRAMs well before their flops.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-set sram_buffers {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
+set sram_gates {}
+foreach gate [clock_gates_by_depth $block] {
+  set macro [gate_macro $gate]
+  if {$macro ne ""} {
+    lappend sram_gates [list [$macro getName] [$gate getName]]
   }
-  set name [$inst getName]
-  lassign [[$inst findITerm $::env(SRAM_CLOCK_PIN)] getAvgXY] found pin_x pin_y
-  set box [$inst getBBox]
-  set side [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
-  set location [list [expr {double($pin_x) / $dbu + $side * 1.0}] [expr {double($pin_y) / $dbu}]]
-  set buffer [insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) \
-    -load_pins [get_pins $name/$::env(SRAM_CLOCK_PIN)] -location $location \
-    -buffer_name sram_clock_buffer -net_name sram_clock]
-  set_dont_touch $buffer
-  lappend sram_buffers [list $name $buffer]
 }
-detailed_placement
+puts "SRAM clock gates: [llength $sram_gates]"
 
 # clock gates and their leaves
 # Every gate of the partition clocks registers spread over most of the core, so it drives
@@ -51,6 +42,10 @@ detailed_placement
 set clock_cells {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 place_clock_gates
 build_gate_leaves 16 $clock_cells $::env(CTS_ROOT_BUFFER) $::env(CTS_MAX_SLEW)
+set gate_cells {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R
+  ICGx6p67DC_ASAP7_75t_R ICGx8DC_ASAP7_75t_R}
+size_sram_gates $gate_cells $::env(CTS_MAX_SLEW)
+detailed_placement
 
 # clock tree above the gates
 # The tree is built on clk_core alone, so the gates' own branches stay as they are, and the
@@ -68,23 +63,22 @@ read_sdc $::env(REPAIR_SDC)
 estimate_parasitics -placement
 
 # SRAM clock pins no later than the registers
-# A late SRAM clock costs hold buffers on every address and data pin, and the tree left the
-# SRAMs 5 to 10 ps after the mean of the registers, so each SRAM buffer is stepped up in size
-# until its SRAM is clocked no later than that mean at SS.
+# A late SRAM clock costs hold buffers on every address and data pin, so each SRAM's gate is
+# stepped up in size until its SRAM is clocked no later than the registers' mean at SS.
 set register_mean [mean_clock_arrival clk_core ss]
-foreach entry $sram_buffers {
-  lassign $entry name buffer
-  foreach cell $clock_cells {
+foreach entry $sram_gates {
+  lassign $entry name gate_name
+  set gate [get_cells $gate_name]
+  set larger [lrange $gate_cells [expr {[lsearch $gate_cells [get_property $gate ref_name]] + 1}] end]
+  foreach cell [concat [list [get_property $gate ref_name]] $larger] {
     if {[latency_at $name/$::env(SRAM_CLOCK_PIN) ss] <= $register_mean} {
       break
     }
-    unset_dont_touch $buffer
-    replace_cell $buffer $cell
-    set_dont_touch $buffer
+    replace_cell $gate $cell
     estimate_parasitics -placement
   }
   puts [format "%s: clock at %.1f ps against the registers' mean of %.1f ps at SS, %s" [string map {\\ {}} $name] \
-    [latency_at $name/$::env(SRAM_CLOCK_PIN) ss] $register_mean [get_property $buffer ref_name]]
+    [latency_at $name/$::env(SRAM_CLOCK_PIN) ss] $register_mean [get_property $gate ref_name]]
 }
 detailed_placement
 
