@@ -15,3 +15,8 @@ export FLOORPLAN_REFERENCE := $(BUILD)/floorplan_reference.def
 
 # the routed picture stands beside release 1.1's
 ROUTED_PICTURE := doc/images/view_engine_lp_routed.png
+
+# Recovery keeps 60 ps of setup in the partition. Flat timing at the top read some of its adder
+# paths up to 42 ps slower than the partition alone (in one copy a full adder's carry arc read
+# 51.9 ps against 26.4), and flat functional setup is held at +15 ps or more.
+export RECOVER_SETUP_MARGIN := 60
