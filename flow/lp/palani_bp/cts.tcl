@@ -30,16 +30,20 @@ proc driver_of {net} {
   return ""
 }
 
-# SRAM and partition clock pins off the tree
-# The SRAMs go back on the register tree once it is built, and the partitions on the hub.
+# SRAM gates and partition clock pins off the tree
+# Each SRAM is clocked through a gate of its own (release 1.2's RTL), whose clock input goes
+# back on the register tree once it is built, and the partitions go on the hub.
 set sram_clocks [dict create]
 set engine_pins {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match fakeram_* $master]} {
-    set pin [$inst findITerm $::env(SRAM_CLOCK_PIN)]
-    dict set sram_clocks [$inst getName] [$pin getNet]
-    $pin disconnect
+    set gate [driver_of [[$inst findITerm $::env(SRAM_CLOCK_PIN)] getNet]]
+    if {$gate eq "" || ![is_clock_gate $gate] || [gate_macro $gate] ne $inst} {
+      error "[$inst getName] is not clocked through a clock gate of its own"
+    }
+    dict set sram_clocks [$inst getName] [$gate getName]
+    [clock_cell_input $gate] disconnect
   } elseif {$master eq "view_engine"} {
     set pin [$inst findITerm clk_core]
     lappend engine_pins $pin
@@ -51,7 +55,7 @@ foreach inst [$block getInsts] {
 place_clock_gates
 set gates {}
 foreach inst [$block getInsts] {
-  if {[is_clock_gate $inst]} {
+  if {[is_clock_gate $inst] && [gate_macro $inst] eq ""} {
     lappend gates $inst
   }
 }
@@ -128,10 +132,11 @@ clock_tree_synthesis -clk_nets $gated_nets -buf_list $gate_buffers -root_buf $::
 clock_tree_synthesis -clk_nets [list [$hub_net getName] clk_ring] -buf_list $::env(CTS_BUFFERS) \
   -root_buf $::env(CTS_ROOT_BUFFER) -max_skew 80 -max_slew 60 -no_inverters -no_gate_clones
 
-# SRAM clock pins onto the register tree
-# Each SRAM gets a buffer of its own beside its clock pin, driven from the net that feeds the
-# leaf buffer nearest the pin. Its 25 fF on a leaf net would slow that leaf's flops.
-foreach {name root} $sram_clocks {
+# SRAM gates onto the register tree
+# Each SRAM's gate stands beside its clock pin, where release 1.1 had a buffer of the SRAM's
+# own, and is driven from the net that feeds the leaf buffer nearest the pin, as that buffer was.
+# The SRAM's 25 fF on a leaf net would slow that leaf's flops.
+foreach {name gate_name} $sram_clocks {
   set nets [list $hub_net]
   set leaves {}
   for {set index 0} {$index < [llength $nets]} {incr index} {
@@ -164,15 +169,11 @@ foreach {name root} $sram_clocks {
     error "no leaf of the register tree for $name"
   }
   set parent [[$best findITerm A] getNet]
-  $pin connect $parent
-
-  # the buffer stands in front of the pin edge
-  set box [$sram getBBox]
-  set side [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
-  set location [list [expr {[microns $pin_x] + $side * 1.0}] [microns $pin_y]]
-  insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins [get_pins $name/$::env(SRAM_CLOCK_PIN)] \
-    -location $location -buffer_name sram_clock_buffer -net_name sram_clock
-  puts [format "%s: clock beside %s, from %s" $name [$best getName] [$parent getName]]
+  set gate [$block findInst $gate_name]
+  [clock_cell_input $gate] connect $parent
+  lassign [$gate getLocation] gate_x gate_y
+  puts [format "%s: gate %s at %.2f %.2f um, clock beside %s, from %s" $name $gate_name [microns $gate_x] \
+    [microns $gate_y] [$best getName] [$parent getName]]
 }
 
 # partition clock pins onto the hub
@@ -197,6 +198,11 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 read_sdc $::env(REPAIR_SDC)
 estimate_parasitics -placement
+
+# SRAM gates sized for the slew at their macros
+size_sram_gates {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R
+  ICGx6p67DC_ASAP7_75t_R ICGx8DC_ASAP7_75t_R} $::env(CTS_MAX_SLEW)
+detailed_placement
 
 proc clock_arrival {pin scene} {
   with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
@@ -367,11 +373,9 @@ tune_trunk clk_core
 tune_trunk clk_ring
 
 # partition clock offset
-# Each partition's clock pin is set where its boundary paths have the most room. Its driver at
-# the hub takes its clock from the trunk ahead of the hub, or from the hub's output through up
-# to ten delay buffers ahead of its repeater, and the choice is kept whose worst setup slack
-# (SS) and worst hold slack (FF) over the partition's other pins are evenest. The partition's
-# own insertion delay is in its timing view.
+# Each partition's driver at the hub takes its clock from the trunk ahead of the hub or from the
+# hub's output, through up to ten delay buffers ahead of its repeater. The partition's own
+# insertion delay is in its timing view.
 read_sdc $::env(FUNC_SDC)
 read_sdc $::env(REPAIR_SDC)
 estimate_parasitics -placement
@@ -409,30 +413,67 @@ proc move_root {root net place} {
 
 proc engine_choices {engine root repeater beside} {
   set choices {}
-  foreach tap [lrange $::taps 1 end] {
+  foreach tap $::taps {
     move_root $root {*}$tap
-    estimate_parasitics -placement
-    lappend choices [list [[lindex $tap 0] getName] 0 {*}[boundary_slack $engine]]
+    begin_trial
+    for {set added 0} {$added <= 10} {incr added} {
+      if {$added > 0} {
+        insert_buffer -buffer_cell [lindex $::env(CTS_BUFFERS) 0] -load_pins [get_pins $repeater/A] -location $beside \
+          -buffer_name engine_clock_delay -net_name engine_clock_delay
+      }
+      estimate_parasitics -placement
+      lappend choices [list [[lindex $tap 0] getName] $added {*}[boundary_slack $engine] \
+        [clock_arrival [get_pins $engine/clk_core] ss]]
+    }
+    end_trial -undo
   }
   move_root $root {*}[lindex $::taps 0]
-  begin_trial
-  for {set added 0} {$added <= 10} {incr added} {
-    if {$added > 0} {
-      insert_buffer -buffer_cell [lindex $::env(CTS_BUFFERS) 0] -load_pins [get_pins $repeater/A] -location $beside \
-        -buffer_name engine_clock_delay -net_name engine_clock_delay
-    }
-    estimate_parasitics -placement
-    lappend choices [list [$::hub_net getName] $added {*}[boundary_slack $engine]]
-  }
-  end_trial -undo
   return $choices
 }
 
+# the partition's own insertion at SS, midway between its view's shortest and longest clock
+# tree paths at the smallest slew
+proc engine_insertion {} {
+  set lib [lsearch -inline -glob $::env(MACRO_LIBS_SS) *view_engine_ss.lib]
+  set file [open $lib]
+  set text [read $file]
+  close $file
+  set values {}
+  foreach type {min max} {
+    set pattern [string map [list TYPE $type] {timing_type : TYPE_clock_tree_path;\s*cell_rise\(\w*\) \{\s*values\("([0-9.]+)}]
+    if {![regexp $pattern $text -> value]} {
+      error "no ${type}_clock_tree_path in $lib"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+# The partition's registers are put at the mean of the top's registers: with them about 60 to
+# 120 ps later, the mean over the whole hierarchy, from which the port budgets count, moved 50
+# ps later than the top's alone, and flat timing missed the stream input paths by up to 25 ps.
+# Of the choices whose boundary slack holds the floor in setup and hold, the one nearest that
+# aim is kept, and without one the evenest.
+set boundary_floor 30.0
+set engine_target [expr {[mean_clock_arrival clk_core ss] - [engine_insertion]}]
+puts [format "partition clock pins aimed at %.1f ps at SS (registers' mean less the partition's insertion of %.1f ps)" \
+  $engine_target [engine_insertion]]
 dict for {name branch} $repeaters {
   lassign $branch repeater beside root
   set choices [engine_choices $name $root $repeater $beside]
-  set worst [lmap choice $choices {expr {min([lindex $choice 2], [lindex $choice 3])}}]
-  lassign [lindex $choices [lsearch -exact $worst [tcl::mathfunc::max {*}$worst]]] tap added setup hold
+  set chosen ""
+  foreach choice $choices {
+    lassign $choice tap added setup hold arrival
+    if {min($setup, $hold) >= $boundary_floor &&
+        ($chosen eq "" || abs($arrival - $engine_target) < abs([lindex $chosen 4] - $engine_target))} {
+      set chosen $choice
+    }
+  }
+  if {$chosen eq ""} {
+    set worst [lmap choice $choices {expr {min([lindex $choice 2], [lindex $choice 3])}}]
+    set chosen [lindex $choices [lsearch -exact $worst [tcl::mathfunc::max {*}$worst]]]
+  }
+  lassign $chosen tap added setup hold
   foreach entry $taps {
     if {[[lindex $entry 0] getName] eq $tap} {
       move_root $root {*}$entry
@@ -445,9 +486,9 @@ dict for {name branch} $repeaters {
   estimate_parasitics -placement
   puts [format "%s: clock from %s with %d delay buffers, pin at %.1f ps at SS, boundary slack %.1f setup, %.1f hold" \
     $name $tap $added [clock_arrival [get_pins $name/clk_core] ss] $setup $hold]
-  puts "$name choices (tap, delays, setup, hold): [join [lmap choice $choices {format {%s %d %.0f %.0f} {*}$choice}] {; }]"
+  puts "$name choices (tap, delays, setup, hold, pin): [join [lmap choice $choices {format {%s %d %.0f %.0f %.0f} {*}$choice}] {; }]"
 }
-set_dont_touch [get_cells {engine_clock* sram_clock_buffer*}]
+set_dont_touch [get_cells {engine_clock*}]
 
 # The partitions' drivers load the trunk, so the trunk delay is set again.
 tune_trunk clk_core
@@ -508,8 +549,6 @@ proc clock_cells {} {
         }
         if {[$inst getName] eq $::hub_name} {
           set next "hub tree"
-        } elseif {[string match sram_clock_buffer* [$inst getName]]} {
-          set next SRAMs
         } elseif {[string match engine_clock* [$inst getName]]} {
           set next partitions
         } elseif {$port eq "clk_ring" && $part eq "trunk" && [$inst getName] ni [list $::ring_root] &&
