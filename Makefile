@@ -212,7 +212,7 @@ RELEASE_MARKS := build/release
 .PHONY: signoff signoff-builds signoff-runs
 signoff:
 	@rm -rf $(RELEASE_MARKS) && mkdir -p $(RELEASE_MARKS)
-	$(MAKE) kit eco-rtl
+	$(MAKE) kit eco-rtl lp-rtl
 	@{ $(MAKE) signoff-builds && touch $(RELEASE_MARKS)/built || touch $(RELEASE_MARKS)/failed; } & \
 	  $(MAKE) signoff-runs; runs=$$?; wait; test $$runs -eq 0 -a -e $(RELEASE_MARKS)/built
 	$(MAKE) handoff
@@ -229,11 +229,19 @@ signoff-runs:
 	    test -e $(RELEASE_MARKS)/failed && { echo "signoff: the build of $$config failed"; exit 1; }; \
 	    sleep 20; \
 	  done; \
+	  if test $$config = palani_bp_lp; then $(MAKE) lp-power-formula || failed="$$failed lp-power-formula"; fi; \
 	  date -u "+%F %T signoff run $$config"; \
 	  signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) || failed="$$failed $$config"; \
 	done; \
 	date -u "+%F %T sign-off runs done"; \
 	test -z "$$failed" || { echo "signoff: not signed off:$$failed"; exit 1; }
+
+# The top's own power subtracts the partition's power, written into its goal, which must be
+# the figure of the partition's run of the same build.
+.PHONY: lp-power-formula
+lp-power-formula:
+	python3 scripts/check_power_formula.py --config signoff/palani_bp_lp.toml --figure top_own_power_mw \
+	  --partition build/signoff/view_engine_lp/report.json
 
 # each ECO'd level with the own checks and a whole sign-off run
 .PHONY: eco-signoff

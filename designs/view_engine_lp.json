@@ -57,7 +57,7 @@
     ],
     "inc": [],
     "data": [],
-    "instance": "dut.u_engine_0",
+    "instance": "dut.u_engine_2",
     "seconds": 40,
     "plusargs": [
       "+test=workload",

@@ -81,13 +81,13 @@ synth = "build/lp/palani_bp/1_synth.v"
 def = "build/lp/palani_bp/8_final.def"
 gds = "build/lp/palani_bp/8_final.gds"
 
-# The top's own workload power is the whole top's less its four partitions'. power_mw less
-# macro_power_mw leaves out the partitions and the top's six SRAMs alike, so the SRAMs' 33.07 mW
-# on the workload (18.07 mW of Liberty clock energy and 15.0 mW of macro_mw, release 1.1's run)
-# is added back. The whole top is recorded.
+# The top's own workload power is the whole top's less its four partitions'. The top's run adds
+# the partition run's power_mw for each copy, so the goal takes four times that figure back out;
+# make lp-power-formula checks it against the partition's run of the same build. The whole top
+# is recorded.
 [[goal]]
 figure = "top_own_power_mw"
-value = "power_mw - macro_power_mw + 33.07"
+value = "power_mw - 4 * 29.660"
 max = 38.8
 
 [[goal]]
@@ -273,3 +273,10 @@ build = "python3 tests/cases/sram_clock_faults.py --write early"
 command = "python3 tests/cases/sram_clock_faults.py clean"
 says = "got a clock edge with chip enable low"
 needs = ["build/lp_rtl/src/rtl/*", "build/lp_rtl/src/tb/*", "build/kit/asap7_update/verilog/stdcell/*"]
+
+[[fault]]
+name = "lp_power_formula_stale"
+build = "sed -i 's/power_mw - 4 \\* 29.660/power_mw - 4 * 29.661/' signoff/palani_bp_lp.toml"
+command = "make lp-power-formula"
+says = "but the partition run"
+needs = ["build/signoff/view_engine_lp/report.json"]
