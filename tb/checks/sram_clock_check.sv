@@ -6,10 +6,11 @@
 //     left open, a gate enabled a cycle early (the register's next state), or no gate at all;
 //   - chip enable falls only together with a rising edge, in the same time step: the cycle whose
 //     enable was high ends with its edge, unless the gate stopped that edge.
-// Checks start with the macro's first rising edge whose chip enable is known, or with the first
-// rise of chip enable, so that a macro whose gate never passes an edge is seen too. At the end of
-// a run it prints the macro's rising edges and the time that chip enable was high, from which the
-// run record takes each macro's enable duty and clock-pin toggles.
+// The gate's latch may power up in any state, so the checks start with the macro's second rising
+// edge whose chip enable is known, or with the first rise of chip enable, so that a macro whose
+// gate never passes an edge is seen too. At the end of a run it prints the macro's rising edges
+// and the time that chip enable was high, from which the run record takes each macro's enable
+// duty and clock-pin toggles.
 module sram_clock_check (
   input logic clk,
   input logic ce_in
@@ -21,6 +22,7 @@ module sram_clock_check (
   realtime         high_since = 0.0;
   realtime         high_time = 0.0;
   logic            armed = 1'b0;
+  int unsigned     known_edges = 0;
 
   task automatic miss(input string what);
     misses++;
@@ -31,8 +33,11 @@ module sram_clock_check (
 
   always @(posedge clk) begin
     if (!armed && !$isunknown(ce_in)) begin
-      armed = 1'b1;
-      high_since = $realtime;
+      known_edges++;
+      if (known_edges == 2) begin
+        armed = 1'b1;
+        high_since = $realtime;
+      end
     end
     if (armed) begin
       edges++;
