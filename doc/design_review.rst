@@ -398,3 +398,98 @@ not been made yet, the last column says so.
      - The banned cells are in the dont-use list that synthesis and every
        stage read, and every saved stage counts them.
      - count at every save of the 1.2 stages
+
+Release 1.2: SRAM clock enables
+-------------------------------
+
+The SRAM clock enables of release 1.2 (specification, sections "Memories" and "Clock trees and
+workload power") were reviewed twice before layout work. R29 to R31 were found in the plan's
+own review. R32 to R37 come from a reviewer who had no part in the change and read only the
+requirements and the specification. Findings that no run covers yet say so in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 8 32 18
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R29 Gate enabled a cycle early
+     - The latch-based gate passes edge n when its enable is high in the low phase before it.
+       Enabled by the chip-enable register's next state, it passes the edge before a single
+       window write and stops the write's own edge, so the write is lost.
+     - high
+     - The gate's enable is the wrapper's chip enable of the same cycle, a register output in
+       every parent. A failing enable path copies the register beside the gate.
+     - all twelve testbench runs on the 1.2 RTL and on both routed netlists (sign-off's bench
+       and netlist simulation), with the wrapper assertion and the macro check of R30
+   * - R30 Gate left open
+     - A gate tied open or left out behaves at the ports as release 1.1, so the testbench, the
+       four-state run and equivalence all pass, and only the power run shows it.
+     - high
+     - A simulation-only assertion in each wrapper, and a check bound to each macro's model for
+       the flat netlists (``tb/checks``), hold the macro's clock to its chip enable. Neither is
+       read by synthesis or equivalence.
+     - the assertion and the macro check on every bench run, RTL and netlists; planted gate
+       faults in a copy of the wrappers (``tests/cases/sram_clock_faults.py``); the clock-pin
+       toggles against the enable count in the run record
+   * - R31 Copies differ in SRAM activity
+     - Sign-off takes the partition's activity from one copy, and a copy's window-bank duty
+       follows its own view's voxels in the window.
+     - medium
+     - The partition's power is taken from the copy whose window banks are enabled most on the
+       workload (``u_engine_2``), and the whole top is recorded from each copy's own figure.
+     - the partition's design description; the four copies' power runs in the run record
+   * - R32 Power run blind to the gated clock
+     - If the power run gave every clock pin the clock's full rate, the SRAMs would read as in
+       1.1 and both goals would fail although the silicon saves the power.
+     - medium
+     - Sign-off's power takes the activity of every pin, clock pins included, from the
+       workload's simulation of the final netlist, so stopped clocks count.
+     - the partition's sign-off run (SRAM power 15.35 mW against 33.63 mW in the first 1.2
+       build) and the toggle table of the run record
+   * - R33 Stale read data no longer unknown
+     - A stopped SRAM holds its read data. A consumer that used read data two or more cycles
+       after its read would pass every simulation, where release 1.1's model gave unknown data
+       after an edge with chip enable low.
+     - medium
+     - The specification states the rule that read data is qualified only in the cycle after
+       an enabled read edge. A model that poisons read data outside that cycle is not in place,
+       because the locked SRAM models may not change and a poisoned copy would stand in for
+       them in every run.
+     - open: no check sees a consumer that breaks the rule (``tb/pending``)
+   * - R34 SRAM clock later than its registers by the gate
+     - In the partition the gate's clock input is a tree sink, so the macro could stand one gate
+       delay after the registers and cost hold cells on every SRAM input.
+     - medium
+     - The tree builder is run with each SRAM gate sized first for a slew of 50 ps at the macro,
+       so that it sees the gate's delay, and each gate is then sized up until its SRAM is
+       clocked no later than the registers' mean at SS.
+     - the partition's tree report: SRAMs at 300.5 to 311.5 ps against a register mean of
+       304.5 ps at SS, and 166.9 to 173.9 ps against 166.2 ps at FF
+   * - R35 Gaps in the netlist check
+     - The macro check reads only the macro's pins. It misses an edge dropped inside a burst,
+       since chip enable then falls with an edge, and it does not run in the scan shift
+       simulation, where a test enable wired to ``scan_en`` would clock the SRAMs.
+     - low
+     - The wrapper assertion compares every edge with the ungated clock in the RTL runs, and
+       equivalence proves each final netlist's gate enables equal to the RTL's. The test
+       enable is tied low in the RTL.
+     - partly open: no check on the netlists reads the SRAM gates' test enable (``tb/pending``)
+   * - R36 Power figures ambiguous
+     - The top's own power subtracts the partition's figure four times, while the copies
+       differ. The whole-top bound is 213.6 mW, not 213.7 mW.
+     - low
+     - The top's sign-off adds the partition run's figure for each copy and the goal subtracts
+       exactly that, checked by ``make lp-power-formula`` against the partition's run of the same
+       build. The whole top is recorded from the four copies' own figures.
+     - ``make lp-power-formula`` in ``make signoff``; the run record's table of four copies
+   * - R37 Memory test unsaid
+     - With the test enable tied low and chip enable held low in shift, a test access that
+       raised chip enable alone would get no clock edge.
+     - low
+     - The specification states that the block has no memory self-test and that a test access
+       must raise the wrapper's enable.
+     - specification, section "Memories"

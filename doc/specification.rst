@@ -323,6 +323,10 @@ own pins: an edge with ``ce_in`` low fails, and so does ``ce_in`` falling
 without an edge in the same time step. Neither is read by synthesis or by
 either equivalence check.
 
+The block has no memory self-test, as in release 1.1. A test access to an
+SRAM must raise the wrapper's enable, which is also the gate's enable, since
+chip enable alone no longer brings a clock edge.
+
 Throughput
 ----------
 
@@ -580,25 +584,28 @@ release 1.1. It is built in ``build/lp`` and signed off by
      - 38.8 mW
    * - whole top (recorded only), from the four copies' own figures
      - 237.5 mW
-     - 213.7 mW if both limits are met
+     - 213.6 mW at most if both limits are met
 
 Every other target of the specification holds as in release 1.1.
 
-Each SRAM draws 1.345 pJ of Liberty clock-pin energy on every edge at its
-clock pin, and the ``macro_mw`` figure of the limits on top of it. With the
-clock running on every cycle, as in release 1.1, that is about 3.0 mW a
-macro, and the SRAMs take 33.6 mW of each partition and 33.1 mW of the top's
-own power. The layout's own levers (the clock trees, hold cells, downsizing
+Sign-off charges each SRAM its Liberty clock-pin energy on every clock edge
+that reaches the pin, from the workload's activity, and the ``macro_mw``
+figure of the limits on top of it. With the clock running on every cycle, as
+in release 1.1, that came to about 3.0 mW a macro, and the SRAMs took 33.6 mW
+of each partition and 33.1 mW of the top's own power. The layout's own levers (the clock trees, hold cells, downsizing
 and threshold voltage) gave about 1 mW at each level in the first build of
 release 1.2, against cuts of 4.9 mW and 4.3 mW. Each SRAM is enabled on about
 a fifth of the workload's cycles, so the gated clock removes about four
 fifths of that clock energy, which meets both cuts.
 
 The window banks of a copy are read while its view's voxels fall inside the
-window, so the copies differ in SRAM activity. The partition's power is
-judged on the copy whose window banks are enabled most on the workload, and
-the top's sign-off counts that figure for every copy. The run record gives
-all four copies.
+window, so the copies differ in SRAM activity. The partition's sign-off
+takes its activity from one copy in the top's testbench, and that copy is the
+one whose window banks are enabled most on the workload. The top's sign-off
+adds that partition figure for each of the four copies, and the top's own
+power takes exactly that sum back out, so it does not depend on the copies.
+The whole top is recorded from the four copies' own figures, each from a
+power run of the partition with its activity taken from that copy.
 
 The enable path runs from the chip-enable register through the ``scan_en``
 gating to the gate's enable pin, which is timed against the gate's own clock

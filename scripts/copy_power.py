@@ -4,7 +4,7 @@
 write: a configuration and a design description for each copy, equal to the partition's but
 for the bench instance whose activity the power run takes.
 table: each copy's power figures from its power run, and each SRAM's chip-enable cycles, clock
-edges and power, from the workload log of that run and its power/instances.tsv.
+edges and power, from that run's workload simulation (activity/run.log) and power/instances.tsv.
 """
 import argparse
 import json
@@ -40,16 +40,17 @@ def write(args):
 
 
 def activity(run):
-    logs = sorted(pathlib.Path(run).rglob("*workload*.log"))
+    log = pathlib.Path(run) / "activity" / "run.log"
+    if not log.exists():
+        fail(f"{log} is missing")
     macros = {}
-    for log in logs:
-        for line in log.read_text(errors="replace").splitlines():
-            match = LINE.match(line.strip())
-            if match:
-                macros[match.group(1)] = (int(match.group(2)), float(match.group(3)), int(match.group(4)))
-        if macros:
-            return log, macros
-    fail(f"no SRAM_CLOCK lines in a workload log under {run}")
+    for line in log.read_text(errors="replace").splitlines():
+        match = LINE.match(line.strip())
+        if match:
+            macros[match.group(1)] = (int(match.group(2)), float(match.group(3)), int(match.group(4)))
+    if not macros:
+        fail(f"no SRAM_CLOCK lines in {log}")
+    return log, macros
 
 
 def instances(run):
@@ -91,7 +92,12 @@ def table(args):
             if f".{prefix}" not in path:
                 continue
             macro = path.split(prefix, 1)[1].removesuffix(".u_clock_check").replace("\\", "")
-            cell, milliwatts = power.get(macro, ("?", float("nan")))
+            # the simulator writes the netlist's escaped name with a prefix of its own
+            if macro not in power and macro.startswith("u_u_"):
+                macro = macro[2:]
+            if macro not in power:
+                fail(f"{log}: {path} names no SRAM of {run}/power/instances.tsv")
+            cell, milliwatts = power[macro]
             cycles = round(high_ns / period)
             duty = cycles / args.cycles if args.cycles else float("nan")
             if misses:
