@@ -38,17 +38,17 @@ specification's lock and the recorded figures compared.
      - ``make signoff SIGNOFF_FLAGS=--release`` at 81ba8e6 on an empty build,
        beside the lock, 3 h 0 min 35 s
    * - 1.2
-     - not given: its power goals are not met
+     - not yet given: the clean run on the gated RTL is to come
      - Both levels implemented again on the updated kit for less workload power,
-       with release 1.1's footprint, pins and port clock insertion: designed clock
-       trees, scan chains restitched by clock branch, and a recovery stage on the
-       routed database. It adds ``view_engine_lp`` and ``palani_bp_lp``.
-     - From the release runs inside the clean run: SIGNOFF PASS for the five
-       configurations of 1.1; SIGNOFF FAIL for ``view_engine_lp`` and
-       ``palani_bp_lp`` on their power goals alone (and the top's ``levels`` on
-       the partition's verdict), every other check passing
-     - ``make signoff SIGNOFF_FLAGS=--release`` at 243036c on an empty build,
-       beside the lock, 3 h 7 min 7 s
+       with release 1.1's footprint, pins and port clock insertion: SRAM clock
+       gates in the RTL (``eco/sram_clock_enable.patch``), designed clock trees,
+       scan chains restitched by clock branch, and a recovery stage on the routed
+       database. It adds ``view_engine_lp`` and ``palani_bp_lp``.
+     - Release runs of ``view_engine_lp`` and ``palani_bp_lp`` in the working
+       build at da61b06: SIGNOFF PASS for both, with the record compared. The
+       clean run at 243036c, before the clock gates, gave SIGNOFF PASS for the
+       five configurations of 1.1 and failed the two of 1.2 on their power goals
+     - clean run not yet made on da61b06 or later; 243036c took 3 h 7 min 7 s
 
 Between 813dff7 and 1ba1c77 only run records and the four-state run on the
 routed netlists changed, which ``make signoff`` does not run. The commits up to
@@ -64,9 +64,10 @@ mode and is unknown after power-up on 19 of the 21 chains. A core reset that
 catches a tile's last beat on the port leaves ``vox_last`` high for one
 ``clk_core`` cycle after ``vox_valid`` has gone low.
 
-Release 1.2 misses both of its power goals, which stand in ``signoff/pending`` after three
-attempts each (run records *Release 1.2 partition* and *Release 1.2 top*). Its release runs of
-``view_engine_lp`` and ``palani_bp_lp`` cannot give SIGNOFF PASS while those goals are open.
+Release 1.2's first build missed both power goals after three layout attempts each (run
+records *Release 1.2 partition* and *Release 1.2 top*). With the SRAM clock gates both goals
+are met (run record *Release 1.2 SRAM clock enables*), and release 1.2 is given once a clean
+``make signoff SIGNOFF_FLAGS=--release`` passes on these commits.
 
 Figures of releases 1.0 and 1.1
 -------------------------------

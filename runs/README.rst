@@ -402,3 +402,7 @@ Records
        gates, setup moves in recovery, the partitions' clock offset, repair constraints), a
        whole sign-off run (own power 42.72 mW against 38.8 mW, every other check passing),
        three attempts at the goal, and the before-and-after table against 1.1
+   * - ``lp_sram_gating.rst``
+     - release 1.2 with the SRAM clock gates: planted gate faults, power by group, by SRAM and
+       by copy before and after at each level, the SRAM gates in the trees, flat timing, port
+       insertion and hold cells; both levels SIGNOFF PASS at da61b06

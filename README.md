@@ -38,27 +38,27 @@ passing, the four-state run on the routed netlists included, in 3 h 0 min 35 s
 
 Release 1.2 is a power recovery of both levels on the updated kit, built in
 `build/lp` (`make DESIGN=X lp-TARGET`, configurations `view_engine_lp` and
-`palani_bp_lp`; plan in the specification, section "Clock trees and workload
-power", and design review R14 to R28). Both levels are built and signed off
-whole on every check but their power goals: the partition at 734a11c draws
-47.44 mW against the goal of 43.7 mW (1.1: 48.59 mW), and the top at c119bf0
-draws 42.72 mW of its own against 38.8 mW (1.1: 43.17 mW), run records
-*Release 1.2 partition* and *Release 1.2 top*. Footprint, pins and the port
-registers' clock insertion equal 1.1's, so the chip takes the views in place of
-1.1's. Both goals stand in `signoff/pending` after three attempts each: the
-SRAMs take 33.6 mW of the partition and 33.1 mW of the top's own power as
-sign-off counts them, charged on every clock cycle, and the goals need 27% and
-41% of the rest. A clean `make signoff SIGNOFF_FLAGS=--release` at 243036c
-(3 h 7 min 7 s, levels side by side) rebuilt all seven configurations: the five
-of 1.0 and 1.1 gave SIGNOFF PASS as release runs, and the two of 1.2 passed every
-check but their power goals, so release 1.2 is not given (`doc/releases.rst`).
+`palani_bp_lp`; specification, sections "Memories" and "Clock trees and
+workload power", design review R14 to R37). Its RTL adds a clock gate to each
+SRAM wrapper (`eco/sram_clock_enable.patch`, after 1.1's patch), so that an
+idle SRAM gets no clock edge. Both levels, rebuilt from that RTL, give SIGNOFF
+PASS in whole runs and in release runs in the working build at da61b06: the
+partition draws 29.66 mW against the goal of 43.7 mW (1.1: 48.59 mW) and the
+top 27.97 mW of its own against 38.8 mW (1.1: 43.17 mW), run record *Release
+1.2 SRAM clock enables*. Footprint, pins and the port registers' mean clock
+insertion equal 1.1's. Open: the clean `make signoff SIGNOFF_FLAGS=--release`
+from an empty build folder has not been run on these commits (the last, at
+243036c, preceded the clock gates), so release 1.2 is not yet given
+(`doc/releases.rst`); hold delay cells are 1,045 in the partition and 1,504 at
+the top against aims of 1,000 and 1,500; the latest `load_out` register is
+14.3 ps later than 1.1's at SS; design review R33 and R35 have no check.
 
 Releases are named by commit (`doc/releases.rst`), since tags do not travel
 with the branch.
 
 The machine's `signoff` command is the project's sign-off; only its SIGNOFF
-PASS counts as signed off. `signoff/pending` holds the two power goals of
-release 1.2 alone, and no item is waived.
+PASS counts as signed off. `signoff/pending` is empty, and no item is
+waived.
 
 RTL freeze: the RTL is frozen at commit 9867681. From there on, an RTL change
 needs a reason from a report, a review or a failing test, written in its
@@ -108,19 +108,20 @@ Open items and known weaknesses:
 Release 1.1 is the kit update's partition (`view_engine_eco`) under the top
 after the functional ECO (`palani_bp_outputs_eco`), with figures of the clean
 runs at 813dff7 and 81ba8e6 and of the run record *Power of release 1.1*.
-Release 1.2 is the working build of 734a11c (partition) and c119bf0 (top),
-run records *Release 1.2 partition* and *Release 1.2 top*. Release 1.0's
+Release 1.2 is the working build of 4640d54 (partition) and 9e77f58 (top),
+signed off at da61b06, run record *Release 1.2 SRAM clock enables*; rows that
+it does not restate are from the first 1.2 build (734a11c, c119bf0). Release 1.0's
 figures are in `doc/releases.rst`. Sign-off figures are from whole `signoff
 run` executions, and slack is the worst over every mode and corner that
 sign-off times.
 
 | target | limit or goal | 1.1 view_engine | 1.1 palani_bp | 1.2 view_engine | 1.2 palani_bp | source |
 |---|---|---|---|---|---|---|
-| clock `clk_core` 0.9375 ns (1.0667 GHz): sign-off setup / hold | no negative slack | +31.2 / +10.1 ps | +38.5 / +12.0 ps | +31.5 / +11.8 ps | +30.3 / +14.8 ps | whole sign-off runs |
-| flat timing across both levels: func setup SS / hold FF, shift setup | no negative slack | | +20.9 / +10.8 ps, +748.6 ps | | +6.0 / +12.3 ps, +742.7 ps | `make DESIGN=palani_bp flat-timing` (1.2: `lp-flat-timing`) |
-| power on the workload (TT) | 1.2: partition at most 43.7 mW | 48.59 mW | 237.52 mW | 47.44 mW (pending) | 232.50 mW | sign-off power |
-| top's own power (whole top less four partitions) | 1.2: at most 38.8 mW | | 43.17 mW | | 42.72 mW (pending) | sign-off goal formula |
-| power outside the SRAMs: clock / sequential / combinational | | 2.46 / 6.11 / 6.39 mW | 3.00 / 5.00 / 2.10 mW | 2.34 / 6.07 / 5.40 mW | 2.70 / 4.98 / 1.97 mW | sign-off power |
+| clock `clk_core` 0.9375 ns (1.0667 GHz): sign-off setup / hold | no negative slack | +31.2 / +10.1 ps | +38.5 / +12.0 ps | +70.7 / +14.2 ps | +27.6 / +15.0 ps | whole sign-off runs |
+| flat timing across both levels: func setup SS / hold FF, shift setup | no negative slack | | +20.9 / +10.8 ps, +748.6 ps | | +23.6 / +14.5 ps, +726.7 ps | `make DESIGN=palani_bp flat-timing` (1.2: `lp-flat-timing`) |
+| power on the workload (TT) | 1.2: partition at most 43.7 mW | 48.59 mW | 237.52 mW | 29.66 mW | 146.61 mW | sign-off power |
+| top's own power (whole top less four partitions) | 1.2: at most 38.8 mW | | 43.17 mW | | 27.97 mW | sign-off goal formula |
+| power outside the SRAMs: clock / sequential / combinational | | 2.46 / 6.11 / 6.39 mW | 3.00 / 5.00 / 2.10 mW | 2.52 / 6.06 / 5.74 mW | 2.59 / 4.88 / 2.00 mW | sign-off power |
 | clock buffers | | 294 | 896 | 184 | 715 | `scripts/power_breakdown.py` |
 | registers below the top's clock hub at SS | aim at most 330 ps | | 365 to 389 ps (group means) | | 271 to 352 ps | `make DESIGN=palani_bp clock-insertion` |
 | port registers' clock latency, each group's earliest and latest | 1.2 within 10 ps of 1.1 at SS and FF | | 183.5 to 540.0 ps at SS by group, see `doc/interface.rst` | | within 10 ps of 1.1 in every group (`doc/integration.rst`) | `make DESIGN=palani_bp port-clocks` |
