@@ -40,6 +40,10 @@ make DESIGN=view_engine THREADS=$threads equivalence
 # release 1.2 partition: placement on 1.1's floorplan, the comparison with 1.0's placement, whose
 # floorplan 1.1 kept, and its planted faults, equivalence with the RTL and early sign-off
 make DESIGN=view_engine THREADS=$threads lp-place
+# SRAM clock gates: the faults are planted in the synthesized netlist, because the placed one fails
+# the check until the scan stage leaves the SRAM gates' test enable tied low
+tests/cases/sram_gate_netlist_faults.py build/lp/view_engine/1_synth.v --expect 8 --work build/ci/sram_gate_faults
+scripts/check_sram_gates.py build/lp/view_engine/5_place.v --expect 8
 make DESIGN=view_engine lp-floorplan-compare COMPARE_STAGE=5_place COMPARE_REFERENCE=build/view_engine/5_place.def
 make DESIGN=view_engine lp-floorplan-compare-faults COMPARE_STAGE=5_place COMPARE_REFERENCE=build/view_engine/5_place.def
 make DESIGN=view_engine THREADS=$threads lp-equivalence
