@@ -20,6 +20,7 @@ lp-signoff:
 	$(MAKE) checks-view_engine_lp
 	signoff run signoff/view_engine_lp.toml $(SIGNOFF_FLAGS)
 	$(MAKE) checks-palani_bp_lp
+	$(MAKE) lp-power-formula
 	signoff run signoff/palani_bp_lp.toml $(SIGNOFF_FLAGS)
 checks-view_engine_lp:
 	$(MAKE) DESIGN=view_engine lp-checks
@@ -29,11 +30,15 @@ checks-palani_bp_lp:
 # The top adds four states from power-up on both routed netlists, flat timing with the 1.2
 # partition's netlist and parasitics, and the clock insertion at its ports.
 LP_TOP_CHECKS = four-state-netlist flat-timing port-clocks
+# each level's own SRAMs, each with its clock gate
+SRAM_GATES_view_engine := 8
+SRAM_GATES_palani_bp := 6
 lp-checks: lp-prepare
 	$(MAKE) DESIGN=$(DESIGN) $(LP_FLAGS) gds views routed_picture report STAGE=8_final
 	$(MAKE) DESIGN=$(DESIGN) $(LP_FLAGS) floorplan-compare lef-compare slvt final-equivalence \
 	  scan-shift SCAN_PARTITIONS=build/lp SCAN_BUILD=build/lp/scan/$(DESIGN) \
 	  $(if $(SYNTH_BLACKBOXES),$(LP_TOP_CHECKS))
+	python3 scripts/check_sram_gates.py build/lp/$(DESIGN)/8_final.v --expect $(SRAM_GATES_$(DESIGN))
 
 # the 1.2 views of both levels in build/handoff/lp
 lp-handoff:

@@ -431,9 +431,18 @@ def check_level(design, level, chains, ring_chains, partition_chains, errors):
             errors.append(f"{level}: chain {found} holds {name}, which is not a flop")
 
     # scan enable of every flop, clock gate and partition
+    sram_clocks = {connections.get("clk") for cell, connections in design.instances.values()
+                   if cell.startswith("fakeram")}
     for name, (cell, connections) in design.instances.items():
         base = cell_base(cell)
         pin = "scan_en" if cell in design.partitions else "SE"
+        if is_clock_gate(base) and connections.get("GCLK") in sram_clocks:
+            # an SRAM's gate has its test enable tied low, so the SRAM stops in shift
+            kind, driver, _ = design.driver(connections.get("SE", "constant"))
+            tied = kind == "instance" and cell_base(design.instances[driver][0]).startswith("TIELO")
+            if not tied:
+                errors.append(f"{level}: SE of SRAM clock gate {name} is not tied low")
+            continue
         if is_scan_flop(base) or is_clock_gate(base) or cell in design.partitions:
             root, inversions = design.trace_to_port(connections.get(pin, "constant"), False)
             if root != "scan_en" or inversions % 2:

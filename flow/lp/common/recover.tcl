@@ -552,6 +552,7 @@ proc route_changes {before} {
     }
     set nets [dict create]
     set boxes {}
+    set named {}
     if {$failed} {
       foreach word [split $message " \t\n()\[\],'\""] {
         set iterm [$block findITerm $word]
@@ -567,6 +568,12 @@ proc route_changes {before} {
         set net [$block findNet [string map {\\ ""} $name]]
         if {$net ne "NULL"} {
           dict set nets [$net getName] $net
+        }
+      }
+      foreach {- name} [regexp -all -inline {inst:(\S+)} $text] {
+        set inst [$block findInst [string map {\\ ""} $name]]
+        if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
+          lappend named [$inst getName]
         }
       }
       foreach {- x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
@@ -591,7 +598,11 @@ proc route_changes {before} {
         }
       }
     }
-    puts "route attempt $attempt: [llength $boxes] violations, [llength $movers] changed cells beside them"
+    # a violation beside no changed cell moves the cells that it names
+    if {[llength $movers] == 0} {
+      set movers [lsort -unique $named]
+    }
+    puts "route attempt $attempt: [llength $boxes] violations, [llength $movers] cells to move beside them"
     global_route -start_incremental
     if {[llength $movers] > 0} {
       set cells [get_cells $movers]

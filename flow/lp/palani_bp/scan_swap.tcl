@@ -4,11 +4,28 @@ source flow/palani_bp/scan_swap.tcl
 # Synthesis ties SE low on the clock gates that it infers, so their registers would hold during
 # shift. That SE is moved to scan_en before placement buffers scan_en, and the stage is saved
 # again. Without inferred gates the stage is left as the swap saved it.
+# An SRAM's gate keeps SE tied low, so that the SRAM is not clocked in shift.
+proc drives_macro {inst} {
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set block [ord::get_db_block]
 set scan_en [$block findNet scan_en]
 set moved 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[drives_macro $inst]} {
     continue
   }
   set enable [$inst findITerm SE]
