@@ -1,6 +1,8 @@
 # release 1.2 top, on top of flow/palani_bp.mk
 FLOW_SCRIPTS := flow/lp/palani_bp
-LP_SETTINGS := flow/lp/palani_bp.mk flow/lp.mk flow/lp/common/setup.tcl
+# power recovery reads the input budgets of flat timing
+export RECOVER_SDC := constraints/palani_bp.lp.recover.sdc
+LP_SETTINGS := flow/lp/palani_bp.mk flow/lp.mk flow/lp/common/setup.tcl $(RECOVER_SDC)
 
 # release 1.2's RTL (make lp-rtl): the functional change of release 1.1 at the outputs, and SRAM
 # wrappers that clock their macros through clock gates
