@@ -18,6 +18,9 @@ make lp-rtl
 # its mutant aside
 tests/cases/sram_clock_faults.py --work build/ci/sram_clock_faults --jobs "$threads" --threads 1
 
+# stale SRAM read data poisoned in copies of the macro models, and planted consumers that use it
+tests/cases/stale_read_poison.py --work build/ci/stale_read_poison --jobs "$threads" --threads 1
+
 # release 1.1's RTL and the frozen RTL keep their bench runs. Their coverage and mutants are left to
 # the run above, since they differ from it in the SRAM wrappers and, for the frozen RTL, one line
 .ci/signoff_only.sh signoff/palani_bp_outputs_eco.toml build/ci/function_outputs -j "$threads" --only lock,design,bench
@@ -40,10 +43,9 @@ make DESIGN=view_engine THREADS=$threads equivalence
 # release 1.2 partition: placement on 1.1's floorplan, the comparison with 1.0's placement, whose
 # floorplan 1.1 kept, and its planted faults, equivalence with the RTL and early sign-off
 make DESIGN=view_engine THREADS=$threads lp-place
-# SRAM clock gates: the faults are planted in the synthesized netlist, because the placed one fails
-# the check until the scan stage leaves the SRAM gates' test enable tied low
-tests/cases/sram_gate_netlist_faults.py build/lp/view_engine/1_synth.v --expect 8 --work build/ci/sram_gate_faults
-scripts/check_sram_gates.py build/lp/view_engine/5_place.v --expect 8
+# SRAM clock gates of the placed netlist, after their planted faults in a copy of it
+tests/cases/sram_gate_netlist_faults.py build/lp/view_engine/5_place.v --expect 8 --work build/ci/sram_gate_faults
+python3 scripts/check_sram_gates.py build/lp/view_engine/5_place.v --expect 8
 make DESIGN=view_engine lp-floorplan-compare COMPARE_STAGE=5_place COMPARE_REFERENCE=build/view_engine/5_place.def
 make DESIGN=view_engine lp-floorplan-compare-faults COMPARE_STAGE=5_place COMPARE_REFERENCE=build/view_engine/5_place.def
 make DESIGN=view_engine THREADS=$threads lp-equivalence
