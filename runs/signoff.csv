@@ -45,22 +45,22 @@ palani_bp_lp,bench_first_voxel_cycles,52
 palani_bp_lp,bench_steady_end_ns,32472.2
 palani_bp_lp,bench_steady_start_ns,9419.86
 palani_bp_lp,bench_updates_per_cycle,2
-palani_bp_lp,cell_area_um2,4458.3
+palani_bp_lp,cell_area_um2,4533.84
 palani_bp_lp,core_area_um2,109472
 palani_bp_lp,die_area_um2,110918
 palani_bp_lp,excepted_endpoints,320
 palani_bp_lp,exceptions,14
-palani_bp_lp,hold_slack_ns,0.015021
+palani_bp_lp,hold_slack_ns,0.01227
 palani_bp_lp,max_delays_ns,0.9375
 palani_bp_lp,pass_efficiency,1
 palani_bp_lp,period_ns,0.9375
-palani_bp_lp,power_mw,146.61
-palani_bp_lp,setup_slack_ns,0.027575
-palani_bp_lp,synth_cells,20772
+palani_bp_lp,power_mw,146.956
+palani_bp_lp,setup_slack_ns,0.029198
+palani_bp_lp,synth_cells,20513
 palani_bp_lp,timed_endpoints,29907
-palani_bp_lp,top_own_power_mw,27.9702
-palani_bp_lp,whole_top_power_mw,146.61
-palani_bp_lp,wire_length_um,423327
+palani_bp_lp,top_own_power_mw,28.1959
+palani_bp_lp,whole_top_power_mw,146.956
+palani_bp_lp,wire_length_um,430554
 palani_bp_outputs_eco,bench_cycles,35186
 palani_bp_outputs_eco,bench_cycles_per_voxel,2
 palani_bp_outputs_eco,bench_first_voxel_cycles,52
@@ -123,15 +123,15 @@ view_engine_lp,bench_first_voxel_cycles,52
 view_engine_lp,bench_steady_end_ns,32472.2
 view_engine_lp,bench_steady_start_ns,9419.86
 view_engine_lp,bench_updates_per_cycle,2
-view_engine_lp,cell_area_um2,4244.68
+view_engine_lp,cell_area_um2,4210.86
 view_engine_lp,core_area_um2,12658
 view_engine_lp,die_area_um2,13155.5
 view_engine_lp,excepted_endpoints,0
 view_engine_lp,exceptions,1
-view_engine_lp,hold_slack_ns,0.014244
+view_engine_lp,hold_slack_ns,0.00816
 view_engine_lp,period_ns,0.9375
-view_engine_lp,power_mw,29.6596
-view_engine_lp,setup_slack_ns,0.070703
+view_engine_lp,power_mw,29.6895
+view_engine_lp,setup_slack_ns,0.056466
 view_engine_lp,synth_cells,26383
-view_engine_lp,timed_endpoints,23651
-view_engine_lp,wire_length_um,153114
+view_engine_lp,timed_endpoints,23643
+view_engine_lp,wire_length_um,154501

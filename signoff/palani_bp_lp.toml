@@ -87,7 +87,7 @@ gds = "build/lp/palani_bp/8_final.gds"
 # is recorded.
 [[goal]]
 figure = "top_own_power_mw"
-value = "power_mw - 4 * 29.660"
+value = "power_mw - 4 * 29.690"
 max = 38.8
 
 [[goal]]
@@ -276,7 +276,7 @@ needs = ["build/lp_rtl/src/rtl/*", "build/lp_rtl/src/tb/*", "build/kit/asap7_upd
 
 [[fault]]
 name = "lp_power_formula_stale"
-build = "sed -i 's/power_mw - 4 \\* 29.660/power_mw - 4 * 29.661/' signoff/palani_bp_lp.toml"
+build = "sed -i 's/power_mw - 4 \\* 29.690/power_mw - 4 * 29.691/' signoff/palani_bp_lp.toml"
 command = "make lp-power-formula"
 says = "but the partition run"
 needs = ["build/signoff/view_engine_lp/report.json"]
