@@ -459,7 +459,10 @@ requirements and the specification. Findings that no run covers yet say so in th
        an enabled read edge. A model that poisons read data outside that cycle is not in place,
        because the locked SRAM models may not change and a poisoned copy would stand in for
        them in every run.
-     - open: no check sees a consumer that breaks the rule (``tb/pending``)
+     - ``tests/cases/stale_read_poison.py`` (CI): with copies of the SRAM models that give
+       random read data outside the cycle after an enabled read, the 1.2 RTL passes all twelve
+       runs, and two planted consumers that take read data a cycle late fail, while they pass
+       with the locked models. The netlist runs keep the locked models (``tb/pending``)
    * - R34 SRAM clock later than its registers by the gate
      - In the partition the gate's clock input is a tree sink, so the macro could stand one gate
        delay after the registers and cost hold cells on every SRAM input.
@@ -467,8 +470,10 @@ requirements and the specification. Findings that no run covers yet say so in th
      - The tree builder is run with each SRAM gate sized first for a slew of 50 ps at the macro,
        so that it sees the gate's delay, and each gate is then sized up until its SRAM is
        clocked no later than the registers' mean at SS.
-     - the partition's tree report: SRAMs at 300.5 to 311.5 ps against a register mean of
-       304.5 ps at SS, and 166.9 to 173.9 ps against 166.2 ps at FF
+     - the partition's tree report: SRAMs at 301.2 to 320.6 ps against a register mean of
+       305.8 ps at SS, and 169.3 to 178.7 ps against 169.0 ps at FF (build at f7f0847). Every
+       gate is at the largest ICG (ICGx8DC), so the latest SRAM stands 14.8 ps after the mean
+       at SS (in the first gated build 7.0 ps)
    * - R35 Gaps in the netlist check
      - The macro check reads only the macro's pins. It misses an edge dropped inside a burst,
        since chip enable then falls with an edge, and it does not run in the scan shift
@@ -476,8 +481,14 @@ requirements and the specification. Findings that no run covers yet say so in th
      - low
      - The wrapper assertion compares every edge with the ungated clock in the RTL runs, and
        equivalence proves each final netlist's gate enables equal to the RTL's. The test
-       enable is tied low in the RTL.
-     - partly open: no check on the netlists reads the SRAM gates' test enable (``tb/pending``)
+       enable is tied low in the RTL, and the scan stage leaves the tie of any gate that clocks
+       a macro.
+     - ``scripts/check_sram_gates.py`` on each level's final netlist (``make signoff``) and on
+       the placed partition (CI), with planted faults (``tests/cases/sram_gate_netlist_faults.py``),
+       and the scan check, which holds each SRAM gate's SE on a tie cell. The check found this
+       case in the first gated build: the scan stage had moved SE of all 14 SRAM gates to
+       ``scan_en``. The stage now leaves them tied low (run record *Release 1.2 SRAM clock
+       enables*)
    * - R36 Power figures ambiguous
      - The top's own power subtracts the partition's figure four times, while the copies
        differ. The whole-top bound is 213.6 mW, not 213.7 mW.

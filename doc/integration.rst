@@ -334,10 +334,12 @@ no memory built-in self-test.
 Release 1.2
 -----------
 
-Release 1.2 implements both levels again on the updated kit for less workload power, from the
-RTL of release 1.1 (see the run records *Release 1.2 partition* and *Release 1.2 top*). Its
-views are in ``build/handoff/lp`` (``make lp-handoff``) and replace the ``outputs`` top and the
-``updated`` partition. The chip changes nothing of its floorplan, routing or clock tree.
+Release 1.2 implements both levels again on the updated kit for less workload power (run
+records *Release 1.2 partition*, *Release 1.2 top* and *Release 1.2 SRAM clock enables*). Its
+RTL adds one clock gate to each of the 38 SRAMs, enabled by the wrapper's chip enable, so that
+an SRAM gets a clock edge only in the cycles that access it. Its views are in
+``build/handoff/lp`` (``make lp-handoff``) and replace the ``outputs`` top and the ``updated``
+partition. The chip changes nothing of its floorplan, routing or clock tree.
 
 * LEF. Outline, pins (place, layer, shape, direction and use) and class are those of release
   1.1 at both levels, which ``make DESIGN=X lp-lef-compare`` shows against 1.1's abstract (0
@@ -349,9 +351,16 @@ views are in ``build/handoff/lp`` (``make lp-handoff``) and replace the ``output
   at the top), but their flop order follows the new clock tree, so scan patterns must be made
   again from the new netlist.
 * SDC. The constraints are those of release 1.1.
-* Clock insertion at the ports. Each group's earliest and latest register stays within 10 ps
-  of release 1.1's at SS and FF (``make DESIGN=palani_bp lp-port-clocks``, routed and
-  extracted):
+* SRAM clocks. Each SRAM's clock stops in every cycle whose chip enable is low, and so in scan
+  shift, where chip enable is held low and each gate's test enable is tied low. Read data is
+  valid only in the cycle after an enabled read edge, and a stopped SRAM holds its last word.
+  A memory test from outside must raise the wrapper's enable to get a clock edge (specification,
+  section "Memories"). On the workload each window bank is clocked on 19.8% to 20.5% of the
+  cycles.
+* Clock insertion at the ports (``make DESIGN=palani_bp lp-port-clocks``, routed and
+  extracted). The mean over each clock's port registers is within 10 ps of release 1.1 at SS
+  and FF. Every group's earliest and latest register is too, except the latest ``load_ready``
+  register, 13.6 ps later at SS and 11.2 ps later at FF:
 
   .. list-table::
      :header-rows: 1
@@ -363,47 +372,46 @@ views are in ``build/handoff/lp`` (``make lp-handoff``) and replace the ``output
        - 1.2 at FF (ps)
      * - ``load_valid``, ``load_last``, ``load_data``
        - 495.2 to 506.6
-       - 494.8 to 514.4
+       - 496.8 to 510.2
        - 268.5 to 274.2
-       - 267.9 to 278.8
+       - 273.1 to 279.0
      * - ``load_ready``
        - 497.2 to 502.1
-       - 491.9 to 504.5
+       - 495.1 to 515.7
        - 270.3 to 274.5
-       - 265.1 to 270.4
+       - 272.5 to 285.7
      * - ``vox_ready``
        - 498.4 to 540.0
-       - 502.7 to 546.2
+       - 500.9 to 546.5
        - 269.5 to 303.6
-       - 269.9 to 298.5
+       - 273.3 to 305.7
      * - ``vox_valid``, ``vox_last``, ``vox_data``
        - 502.0 to 540.0
-       - 504.5 to 546.2
+       - 503.1 to 546.5
        - 274.5 to 303.6
-       - 268.8 to 298.5
+       - 276.4 to 305.7
      * - ``ring_in_valid``, ``ring_in_data``
        - 183.5 to 186.6
-       - 178.3 to 181.2
+       - 175.6 to 179.5
        - 95.3 to 97.8
-       - 96.8 to 99.1
+       - 96.8 to 99.8
      * - ``ring_out_valid``, ``ring_out_data``
        - 184.8 to 185.4
-       - 178.9 to 179.4
+       - 177.5 to 178.3
        - 95.7 to 96.3
-       - 97.6 to 98.2
+       - 98.9 to 99.8
 
-* Inside the top, the registers sit 271 to 352 ps below the clock hub at SS (1.1: 365 to 389
-  ps as group means), and the trunk ahead of the hub carries the rest, 216.5 ps at SS (1.1:
-  133.2 ps). The partitions' ``clk_core`` pins are reached at 277 to 316 ps at SS (1.1: 202 to
-  245 ps), and the partition's own insertion is 254 to 280 ps at SS and 141 to 158 ps at FF
-  (1.1: 276 to 289 and 150 to 160 ps).
-* Power on the workload at TT, by sign-off: the partition draws 47.44 mW (1.1: 48.59 mW) and
-  the whole top 232.50 mW (1.1: 237.52 mW), of which 42.72 mW is the top's own (1.1: 43.17 mW).
-  The goals of 43.7 and 38.8 mW are not met. The static drop is 1.60% on VDD at the top and
-  0.29% in the partition, within the shares of 2.0% and 0.5%.
-* Timing. Sign-off passes at both levels in both modes (top: setup +30.3 ps, hold +14.8 ps;
-  partition: +31.5 and +11.8 ps), and flat timing across the hierarchy gives +6.0 ps setup and
-  +12.3 ps hold in functional mode.
+* Inside the top, the partitions' ``clk_core`` pins are reached at 306 to 314 ps at SS and 190
+  to 201 ps at FF (tree stage), and the partition's own insertion is 301 to 321 ps at SS and
+  163 to 179 ps at FF. The partitions' registers therefore stand about 45 ps after the top's,
+  which flat timing includes.
+* Power on the workload at TT, by sign-off: the partition draws 29.69 mW (1.1: 48.59 mW) and
+  the whole top 146.96 mW (1.1: 237.52 mW), of which 28.20 mW is the top's own (1.1:
+  43.17 mW), against goals of 43.7 and 38.8 mW. The static drop is 1.00% on VDD at the top
+  and 0.19% in the partition, within the shares of 2.0% and 0.5%.
+* Timing. Sign-off passes at both levels in both modes (top: setup +29.2 ps, hold +12.3 ps;
+  partition: +56.5 and +8.2 ps), and flat timing across the hierarchy gives +20.1 ps setup and
+  +12.9 ps hold in functional mode.
 
 The chip re-times its fabric paths with the new Liberty views and the new netlist and SPEF,
 and changes nothing else. The partition's views replace ``updated/view_engine`` only under the

@@ -405,4 +405,6 @@ Records
    * - ``lp_sram_gating.rst``
      - release 1.2 with the SRAM clock gates: planted gate faults, power by group, by SRAM and
        by copy before and after at each level, the SRAM gates in the trees, flat timing, port
-       insertion and hold cells; both levels SIGNOFF PASS at da61b06
+       insertion and hold cells; both levels SIGNOFF PASS at da61b06. The SRAM gates' test
+       enable, which that build's scan stage had put on ``scan_en``, its fix, the top's recovery
+       budgets for flat timing, and both levels SIGNOFF PASS again at 76f9532

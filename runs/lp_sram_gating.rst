@@ -9,10 +9,13 @@ layout change of the first 1.2 build reached the power goals (run records *Relea
 partition* and *Release 1.2 top*). Both 1.2 levels were built again from synthesis in
 ``build/lp`` with every stage and check of the first build.
 
-Figures are from the working builds of the partition's scripts at 4640d54 and the top's at
-9e77f58, and the whole sign-off runs ``signoff run signoff/view_engine_lp.toml --record`` and
-``signoff run signoff/palani_bp_lp.toml --record`` at da61b06 (excerpts in ``signoff/``).
-"Before" is the first 1.2 build (partition 734a11c, top c119bf0).
+The sections from "Checks of the change" to "Clock trees, timing and hold" give the first
+gated build: the partition's scripts at 4640d54, the top's at 9e77f58, and the whole sign-off
+runs ``signoff run signoff/view_engine_lp.toml --record`` and ``signoff run
+signoff/palani_bp_lp.toml --record`` at da61b06. "Before" there is the first 1.2 build
+(partition 734a11c, top c119bf0). That build clocked the SRAMs in scan shift, and the section
+"Test enable of the SRAM gates" gives the fix and the build that release 1.2 takes, signed off
+whole at 76f9532 (excerpts in ``signoff/``).
 
 Checks of the change
 --------------------
@@ -319,9 +322,155 @@ The mean over each clock's port registers is within 10 ps of 1.1 at SS and FF (t
 -4.3 and -2.0 ps for ``clk_core``, -7.9 and 0.0 ps for ``clk_ring``). Every group's earliest and
 latest register is within 10 ps of 1.1 but the latest of ``load_out`` at SS, 14.3 ps later.
 
+Test enable of the SRAM gates
+-----------------------------
+
+The SRAM gate check (``scripts/check_sram_gates.py``, design review R35), run on the first
+gated build's final netlists, failed on all 14 gates: each gate's SE was on ``scan_en``, not on
+its tie cell, so every SRAM would have been clocked in scan shift. Synthesis had tied SE low as
+the RTL says, and the check passed on both synthesized netlists. The 1.2 scan stage then moved
+SE of every clock gate on a TIELO cell to ``scan_en``, a step meant for the gates that
+synthesis infers, and the log read "SE of 8 inferred clock gates on scan_en" in the partition
+and 6 at the top. Equivalence runs with ``scan_en`` low and the macro check does not run in
+shift, so nothing had failed, and the scan check required every gate's SE on ``scan_en``.
+
+The scan stage now skips a gate whose output drives a macro, and the scan check holds an SRAM
+gate's SE on a tie cell (f7f0847). Run on the first gated build's partition netlist, the scan
+check now fails on all 8 gates. ``make signoff`` runs the gate check on each level's final
+netlist, and CI runs it with its planted faults on the placed partition.
+
+The partition was built again from the scan stage, and the top from synthesis. The partition's
+recovery stage stopped on an end-of-line keep-out beside an unchanged flop, which four routing
+attempts did not clear, because only changed cells beside a violation were moved. The stage now
+moves the cells that a violation names when no changed cell is beside it, and the route closed
+at the second attempt.
+
+The rebuilt top missed flat functional setup by 0.8 ps (``vox_ready`` to
+``u_egress.vox_data[70]``), with +40.1 ps on the same path at the top alone. Flat timing counts
+the port budgets from the mean clock arrival at every register of the hierarchy, and the
+partitions' 18,284 registers read 585.6 ps at SS against 541.0 ps for the top's 6,828, so the
+input reference lay 41 ps later flat. The partitions' pins already take the earliest trunk taps
+(293 to 306 ps at the tree stage against an aim of 290.3 ps). The top's recovery now reads the
+``clk_core`` inputs with 45 ps less budget (``constraints/palani_bp.lp.recover.sdc``, 5f1acd9),
+so that it leaves those paths the slack that flat timing needs. With the stream inputs alone
+tightened, a scan input path failed by 0.2 ps in the same way, and the scan inputs were added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - partition, first gated build
+     - partition
+     - top, first gated build
+     - top
+   * - sign-off setup, hold
+     - +70.7, +14.2 ps
+     - +56.5, +8.2 ps
+     - +27.6, +15.0 ps
+     - +29.2, +12.3 ps
+   * - power (top: own, whole)
+     - 29.660 mW
+     - 29.690 mW
+     - 27.97, 146.61 mW
+     - 28.20, 146.96 mW
+   * - power by group: macro, clock, sequential, combinational, leakage
+     - 15.35, 2.52, 6.06, 5.74, 1.05 mW
+     - 15.35, 2.62, 6.09, 5.64, 1.05 mW
+     - 137.15, 2.59, 4.88, 2.00, 0.83 mW
+     - 137.27, 2.70, 4.83, 2.16, 0.84 mW
+   * - flat timing: func setup SS, hold FF; shift setup
+     -
+     -
+     - +23.6, +14.5, +726.7 ps
+     - +20.1, +12.9, +736.3 ps
+   * - clock buffers
+     - 233
+     - 283
+     - 650
+     - 658
+   * - hold delay cells (aim)
+     - 1,045 (1,000)
+     - 943 (1,000)
+     - 1,504 (1,500)
+     - 1,247 (1,500)
+   * - hold cells by end: SI, D, other
+     - 55, 692, 298
+     - 32, 568, 343
+     - 117, 574, 813
+     - 111, 455, 681
+   * - static drop (sign-off)
+     - 0.15%
+     - 0.19%
+     - 1.00%
+     - 1.00%
+   * - SLVT
+     - 4.1%
+     - 4.1%
+     - 5.5%
+     - 6.8%
+
+The SRAMs' power is that of the first gated build: the partition's macro figure is the same,
+and the top's differs by four times the partition's change. The partition's SRAMs are clocked
+at 301.2 to 320.6 ps at SS against a register mean of 305.8 ps, and every gate is at the
+largest ICG, so the latest stands 14.8 ps after the mean (first gated build: 7.0 ps).
+
+Port clock insertion against release 1.1: the mean over ``clk_core``'s port registers is +1.4
+ps at SS and +3.5 ps at FF (tree stage), and over ``clk_ring``'s -6.0 and +2.1 ps. Routed,
+every group's earliest and latest register is within 10 ps of 1.1 but the latest of
+``load_out``, 13.6 ps later at SS (515.7 against 502.1 ps) and 11.2 ps later at FF (285.7
+against 274.5 ps).
+
+Each copy's power from its own activity (``scripts/copy_power.py``, ``signoff run
+build/lp/copies/copy_K.toml --only power``; copy 2 is the partition's whole run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - ``power_mw``
+     - ``clock_power_mw``
+     - ``sequential_power_mw``
+     - ``combinational_power_mw``
+     - ``macro_power_mw``
+   * - ``u_engine_0``
+     - 29.636
+     - 2.615
+     - 6.070
+     - 5.610
+     - 15.341
+   * - ``u_engine_1``
+     - 29.739
+     - 2.615
+     - 6.101
+     - 5.681
+     - 15.341
+   * - ``u_engine_2``
+     - 29.690
+     - 2.615
+     - 6.088
+     - 5.640
+     - 15.346
+   * - ``u_engine_3``
+     - 29.682
+     - 2.615
+     - 6.083
+     - 5.698
+     - 15.285
+
+The whole top from the four copies' own figures is 28.20 + 118.75 = 146.94 mW (sign-off, with
+copy 2 counted four times: 146.96 mW). The window banks' duty is 19.8% to 20.5% in every copy,
+as before, and the macro check found no edge without chip enable and no enable without its
+edge.
+
+Stale read data (design review R33) is poisoned in copies of the SRAM models by
+``tests/cases/stale_read_poison.py``: the 1.2 RTL passes all twelve runs with them, and two
+planted consumers that take read data a cycle late fail 9 and 12 of 12 runs with them and pass
+with the locked models (``tb/README.rst``).
+
 Not run
 -------
 
-- The clean ``make signoff`` from an empty build folder with these commits.
-- A simulation model that poisons read data outside the cycle after an enabled read (design
-  review R33), and a netlist check of the SRAM gates' test enable (R35).
+- Stale read data is not poisoned in the netlist runs, which keep the locked models; the
+  equivalence of each final netlist with the RTL carries the rule over (``tb/pending``).
+- The first gated build's power, clock and hold tables above were not measured again on the
+  fixed build beyond the figures of the last table.

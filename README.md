@@ -41,24 +41,24 @@ Release 1.2 is a power recovery of both levels on the updated kit, built in
 `palani_bp_lp`; specification, sections "Memories" and "Clock trees and
 workload power", design review R14 to R37). Its RTL adds a clock gate to each
 SRAM wrapper (`eco/sram_clock_enable.patch`, after 1.1's patch), so that an
-idle SRAM gets no clock edge. Both levels, rebuilt from that RTL, give SIGNOFF
-PASS in whole runs and in release runs in the working build at da61b06: the
-partition draws 29.66 mW against the goal of 43.7 mW (1.1: 48.59 mW) and the
-top 27.97 mW of its own against 38.8 mW (1.1: 43.17 mW), run record *Release
+idle SRAM gets no clock edge. The SRAM gate check found that the first gated
+build's scan stage had put each gate's test enable on `scan_en`, so that the
+SRAMs were clocked in shift; the stage now leaves it tied low. Both levels,
+built again with that fix, give SIGNOFF PASS in whole runs at 76f9532: the
+partition draws 29.69 mW against the goal of 43.7 mW (1.1: 48.59 mW) and the
+top 28.20 mW of its own against 38.8 mW (1.1: 43.17 mW), run record *Release
 1.2 SRAM clock enables*. Footprint, pins and the port registers' mean clock
-insertion equal 1.1's. Open: the clean `make signoff SIGNOFF_FLAGS=--release`
-from an empty build folder has not been run on these commits (the last, at
-243036c, preceded the clock gates), so release 1.2 is not yet given
-(`doc/releases.rst`); hold delay cells are 1,045 in the partition and 1,504 at
-the top against aims of 1,000 and 1,500; the latest `load_out` register is
-14.3 ps later than 1.1's at SS; design review R33 and R35 have no check.
+insertion equal 1.1's. Release 1.2 is not yet given: the clean `make signoff
+SIGNOFF_FLAGS=--release` from an empty build folder at 76f9532 has not ended
+(`doc/releases.rst`).
 
 Releases are named by commit (`doc/releases.rst`), since tags do not travel
 with the branch.
 
 The machine's `signoff` command is the project's sign-off; only its SIGNOFF
-PASS counts as signed off. `signoff/pending` is empty, and no item is
-waived.
+PASS counts as signed off. No check is waived. The open items of the testbench
+stand in `tb/pending`, the list that sign-off reads, as the project's own rows,
+which match no check.
 
 RTL freeze: the RTL is frozen at commit 9867681. From there on, an RTL change
 needs a reason from a report, a review or a failing test, written in its
@@ -68,12 +68,23 @@ a copy (`eco/README.rst`), so that the frozen RTL and 1.0 rebuild as they were.
 
 Open items and known weaknesses:
 
-- Hold delay cells at the top: 1,528 in release 1.2 (SI 143, D 588, SRAM
-  340, logic 455), 28 over the aim of 1,500, against 2,197 in 1.1. In 1.1
-  restitching the chains by clock branch took the scan inputs from 5,872 to
-  131 (*Scan chains of the top stitched again after the clock tree* in
-  `runs/`). The partition holds 870 in 1.2 (1,916 in 1.1). No further attempt
-  on the top's figure was made.
+- Hold delay cells in release 1.2: 943 in the partition and 1,247 at the top,
+  within the aims of 1,000 and 1,500 (1.1: 1,916 and 2,197). The first gated
+  build held 1,045 and 1,504; the rebuild after the test enable fix placed
+  differently and needed fewer.
+- The partition's SRAM gates are all at the largest ICG, and the latest SRAM
+  is clocked 14.8 ps after the partition's register mean at SS (design review
+  R34).
+- The latest `load_ready` register at the top is clocked 13.6 ps later than in
+  1.1 at SS and 11.2 ps later at FF, outside the 10 ps that holds for every
+  other group's earliest and latest register and for each clock's mean.
+- The partitions' registers stand about 45 ps after the top's at SS, which
+  flat timing includes in the port budgets. The top's recovery reads its
+  `clk_core` inputs with 45 ps less budget for that
+  (`constraints/palani_bp.lp.recover.sdc`); the offset is a measured figure
+  of one build, not computed by the flow.
+- Stale SRAM read data is poisoned in RTL runs only
+  (`tests/cases/stale_read_poison.py`); see `tb/pending`.
 - Clock gating inferred in synthesis saved 0.68 mW at the top and 0.10 mW in
   the partition on measurement builds, and is not in release 1.2 (run records
   of release 1.2).
@@ -108,35 +119,35 @@ Open items and known weaknesses:
 Release 1.1 is the kit update's partition (`view_engine_eco`) under the top
 after the functional ECO (`palani_bp_outputs_eco`), with figures of the clean
 runs at 813dff7 and 81ba8e6 and of the run record *Power of release 1.1*.
-Release 1.2 is the working build of 4640d54 (partition) and 9e77f58 (top),
-signed off at da61b06, run record *Release 1.2 SRAM clock enables*; rows that
-it does not restate are from the first 1.2 build (734a11c, c119bf0). Release 1.0's
+Release 1.2 is the build with the SRAM gates' test enable tied low, signed off
+whole at 76f9532 (run record *Release 1.2 SRAM clock enables*, section "Test
+enable of the SRAM gates"). Release 1.0's
 figures are in `doc/releases.rst`. Sign-off figures are from whole `signoff
 run` executions, and slack is the worst over every mode and corner that
 sign-off times.
 
 | target | limit or goal | 1.1 view_engine | 1.1 palani_bp | 1.2 view_engine | 1.2 palani_bp | source |
 |---|---|---|---|---|---|---|
-| clock `clk_core` 0.9375 ns (1.0667 GHz): sign-off setup / hold | no negative slack | +31.2 / +10.1 ps | +38.5 / +12.0 ps | +70.7 / +14.2 ps | +27.6 / +15.0 ps | whole sign-off runs |
-| flat timing across both levels: func setup SS / hold FF, shift setup | no negative slack | | +20.9 / +10.8 ps, +748.6 ps | | +23.6 / +14.5 ps, +726.7 ps | `make DESIGN=palani_bp flat-timing` (1.2: `lp-flat-timing`) |
-| power on the workload (TT) | 1.2: partition at most 43.7 mW | 48.59 mW | 237.52 mW | 29.66 mW | 146.61 mW | sign-off power |
-| top's own power (whole top less four partitions) | 1.2: at most 38.8 mW | | 43.17 mW | | 27.97 mW | sign-off goal formula |
-| power outside the SRAMs: clock / sequential / combinational | | 2.46 / 6.11 / 6.39 mW | 3.00 / 5.00 / 2.10 mW | 2.52 / 6.06 / 5.74 mW | 2.59 / 4.88 / 2.00 mW | sign-off power |
-| clock buffers | | 294 | 896 | 184 | 715 | `scripts/power_breakdown.py` |
-| registers below the top's clock hub at SS | aim at most 330 ps | | 365 to 389 ps (group means) | | 271 to 352 ps | `make DESIGN=palani_bp clock-insertion` |
-| port registers' clock latency, each group's earliest and latest | 1.2 within 10 ps of 1.1 at SS and FF | | 183.5 to 540.0 ps at SS by group, see `doc/interface.rst` | | within 10 ps of 1.1 in every group (`doc/integration.rst`) | `make DESIGN=palani_bp port-clocks` |
-| hold delay cells | aim 1,000 in the partition, 1,500 at the top | 1,916 | 2,197 | 870 | 1,528 | `scripts/hold_classes.tcl` |
-| static drop, VDD / VSS | 2.5% a rail: 0.5% partition, 2.0% top | 0.33% / 0.24% | 1.64% / 1.19% | 0.29% / 0.26% | 1.60% / 1.16% | sign-off ir |
-| SLVT share of standard cells | at most 32% at each level | 6.3% | 10.5% | 4.1% | 5.8% | `make slvt` |
+| clock `clk_core` 0.9375 ns (1.0667 GHz): sign-off setup / hold | no negative slack | +31.2 / +10.1 ps | +38.5 / +12.0 ps | +56.5 / +8.2 ps | +29.2 / +12.3 ps | whole sign-off runs |
+| flat timing across both levels: func setup SS / hold FF, shift setup | no negative slack | | +20.9 / +10.8 ps, +748.6 ps | | +20.1 / +12.9 ps, +736.3 ps | `make DESIGN=palani_bp flat-timing` (1.2: `lp-flat-timing`) |
+| power on the workload (TT) | 1.2: partition at most 43.7 mW | 48.59 mW | 237.52 mW | 29.69 mW | 146.96 mW | sign-off power |
+| top's own power (whole top less four partitions) | 1.2: at most 38.8 mW | | 43.17 mW | | 28.20 mW | sign-off goal formula |
+| power outside the SRAMs: clock / sequential / combinational | | 2.46 / 6.11 / 6.39 mW | 3.00 / 5.00 / 2.10 mW | 2.62 / 6.09 / 5.64 mW | 2.70 / 4.83 / 2.16 mW | sign-off power |
+| clock buffers | | 294 | 896 | 283 | 658 | `scripts/power_breakdown.py` |
+| registers below the top's clock hub at SS | aim at most 330 ps | | 365 to 389 ps (group means) | | 311 to 336 ps (group means; the SRAMs' 336 ps) | `make DESIGN=palani_bp clock-insertion` |
+| port registers' clock latency, each group's earliest and latest | 1.2 within 10 ps of 1.1 at SS and FF | | 183.5 to 540.0 ps at SS by group, see `doc/interface.rst` | | within 10 ps of 1.1 in every group but the latest `load_ready` register, +13.6 ps at SS and +11.2 ps at FF (`doc/integration.rst`) | `make DESIGN=palani_bp port-clocks` |
+| hold delay cells | aim 1,000 in the partition, 1,500 at the top | 1,916 | 2,197 | 943 | 1,247 | `scripts/hold_classes.tcl` |
+| static drop, VDD / VSS | 2.5% a rail: 0.5% partition, 2.0% top | 0.33% / 0.24% | 1.64% / 1.19% | 0.19% (worse rail) | 1.00% (worse rail) | sign-off ir |
+| SLVT share of standard cells | at most 32% at each level | 6.3% | 10.5% | 4.1% | 6.8% | `make slvt` |
 | banned cells of the kit update | 0 | 0 | 0 | 0 | 0 | `make report`, each 1.2 stage's save |
-| cells at synthesis | planned 26,000 / 14,000 (first estimate) | 26,473 | 20,365 | 26,259 | 20,600 | sign-off figures |
-| standard cells placed and routed | | 33,840 | 28,514 | 30,836 | 28,832 | flow reports |
+| cells at synthesis | planned 26,000 / 14,000 (first estimate) | 26,473 | 20,365 | 26,383 | 20,513 | sign-off figures |
+| standard cells placed and routed | | 33,840 | 28,514 | 31,240 | 30,607 | flow reports |
 | voxel-view updates a cycle | at least 1.267 | | 2.0 | | 2.0 | bench workload run, sign-off figures |
 | pass efficiency | at least 0.95 | | 1.0 | | 1.0 | sign-off figures |
 | engine latency | at most 34 cycles | 30 | | 30 | | `bp_pkg` |
 | die | outline frozen at RTL freeze | 97.254 x 135.270 um | 379.674 x 292.140 um | same | same | sign-off goals, floorplan comparison |
 | footprint and pins against 1.1 | unchanged | | | 0 differences | 0 differences | `lp-floorplan-compare`, `lp-lef-compare` |
-| core utilization | 52% at the start, at most 70% finished | 58.3% finished | 57.3% with the macros | 55.6% finished | 57.2% with the macros | floorplan checks, flow reports |
+| core utilization | 52% at the start, at most 70% finished | 58.3% finished | 57.3% with the macros | 55.5% finished | 57.3% with the macros | floorplan checks, flow reports |
 | channels between partitions | at most 12 um | | 11.88 to 11.97 um | | 11.88 to 11.97 um | floorplan checks |
 | scan chains, shift simulation | 4 / 21 | pass, 4 chains of 1,142 to 1,143 | pass, 21 chains through the gates | pass | pass, 21 chains through the gates | `make scan-shift` |
 | equivalence of the final netlist with the RTL | proved | | proved | proved | proved | `make final-equivalence` (1.2) |
@@ -151,7 +162,7 @@ target, and a stage runs again only when the content of its inputs changes.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design descriptions, bench, coverage and mutants of the patched RTL (release 1.1) and its four-state run, lock, descriptions and bench of the frozen RTL; both levels through placement with the floorplan checks, equivalence and early sign-off; the release 1.2 partition through placement with its comparison against the 1.1 floorplan and the planted faults of that comparison, equivalence and early sign-off |
+| `make ci` | the test command: lock, design descriptions, bench, coverage and mutants of the release 1.2 RTL, the planted SRAM gate faults and the stale read data run with poisoned SRAM models; the bench of the 1.1 and frozen RTL and 1.1's four-state run; both levels through placement with the floorplan checks, equivalence and early sign-off; the release 1.2 partition through placement with the SRAM gate check and its planted faults, its comparison against the 1.1 floorplan and that comparison's planted faults, equivalence and early sign-off |
 | `make DESIGN=view_engine gds views` | the partition from RTL to GDS and its timing views for the top |
 | `make DESIGN=palani_bp gds` | the top from RTL to GDS, on the partition's views |
 | `make DESIGN=palani_bp report STAGE=8_final` | slack, area, SLVT share, banned cells and drop estimate of a stage |
@@ -166,8 +177,8 @@ target, and a stage runs again only when the content of its inputs changes.
 | `make kit` | the kit update applied to a copy of the installed platform in `build/kit/` |
 | `make DESIGN=view_engine eco` | the ECO of a level on its frozen database, on the updated kit, ending with the ECO's target check |
 | `make handoff` | the hand-off views of both levels on both kits in `build/handoff/` (see `doc/integration.rst`), release 1.2's in `build/handoff/lp` |
-| `make DESIGN=view_engine lp-checks` | a release 1.2 level to GDS in `build/lp` with its views, floorplan comparison against 1.1, SLVT, equivalence of the finished netlist and scan shift (the top adds four states, flat timing and port clocks) |
-| `make lp-signoff` | both 1.2 levels with those checks and a whole sign-off run each |
+| `make DESIGN=view_engine lp-checks` | a release 1.2 level to GDS in `build/lp` with its views, floorplan comparison against 1.1, SLVT, equivalence of the finished netlist, scan shift and the SRAM gate check (the top adds four states, flat timing and port clocks) |
+| `make lp-signoff` | both 1.2 levels with those checks and a whole sign-off run each, the top's after `make lp-power-formula` |
 | `signoff run signoff/view_engine.toml` | sign-off of a level (the partition first, since the top reads its views); `signoff/*_eco.toml` for the ECO'd levels |
 
 `build/` holds every result and is never committed.
