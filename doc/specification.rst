@@ -793,8 +793,9 @@ In shift mode both clocks run at 100 MHz and ``scan_en`` is 1. Every clock
 gate is a kit ICG cell behind the ``clock_gate`` wrapper, with its test enable
 on ``scan_en``, so every gated register shifts. The SRAM wrappers hold chip
 enable low while ``scan_en`` is 1. In release 1.2 their clock gates have the
-test enable tied low, so no SRAM is clocked in shift. ``scan_en`` reaches every scan flop and
-clock gate through a buffer tree and is not registered at the partition pins.
+test enable tied low, so no SRAM is clocked in shift, and the layout keeps that
+tie. ``scan_en`` reaches every scan flop and every other clock gate through a
+buffer tree and is not registered at the partition pins.
 
 The last flop of a chain holds data and has no reset, so each ``scan_out``
 port of the top is driven through an AND gate enabled by ``scan_en``, placed
