@@ -38,17 +38,19 @@ specification's lock and the recorded figures compared.
      - ``make signoff SIGNOFF_FLAGS=--release`` at 81ba8e6 on an empty build,
        beside the lock, 3 h 0 min 35 s
    * - 1.2
-     - not yet given: the clean run on the gated RTL is to come
+     - ``76f9532``, with its run records in the commits after it
      - Both levels implemented again on the updated kit for less workload power,
        with release 1.1's footprint, pins and port clock insertion: SRAM clock
-       gates in the RTL (``eco/sram_clock_enable.patch``), designed clock trees,
-       scan chains restitched by clock branch, and a recovery stage on the routed
-       database. It adds ``view_engine_lp`` and ``palani_bp_lp``.
-     - Release runs of ``view_engine_lp`` and ``palani_bp_lp`` in the working
-       build at da61b06: SIGNOFF PASS for both, with the record compared. The
-       clean run at 243036c, before the clock gates, gave SIGNOFF PASS for the
-       five configurations of 1.1 and failed the two of 1.2 on their power goals
-     - clean run not yet made on da61b06 or later; 243036c took 3 h 7 min 7 s
+       gates in the RTL (``eco/sram_clock_enable.patch``), whose test enable the
+       layout keeps tied low, designed clock trees, scan chains restitched by
+       clock branch, and a recovery stage on the routed database. It adds
+       ``view_engine_lp`` and ``palani_bp_lp``.
+     - SIGNOFF PASS for ``view_engine``, ``palani_bp``, ``view_engine_eco``,
+       ``palani_bp_eco``, ``palani_bp_outputs_eco``, ``view_engine_lp`` and
+       ``palani_bp_lp``, each from a release run (``--release``) inside the clean
+       run
+     - ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` at 76f9532 on an empty
+       build, beside the lock, 2 h 52 min 1 s
 
 Between 813dff7 and 1ba1c77 only run records and the four-state run on the
 routed netlists changed, which ``make signoff`` does not run. The commits up to
@@ -66,8 +68,10 @@ catches a tile's last beat on the port leaves ``vox_last`` high for one
 
 Release 1.2's first build missed both power goals after three layout attempts each (run
 records *Release 1.2 partition* and *Release 1.2 top*). With the SRAM clock gates both goals
-are met (run record *Release 1.2 SRAM clock enables*), and release 1.2 is given once a clean
-``make signoff SIGNOFF_FLAGS=--release`` passes on these commits.
+are met (run record *Release 1.2 SRAM clock enables*). The first gated build clocked the SRAMs
+in scan shift, which the SRAM gate check found before release, and the clean run at 76f9532
+rebuilt every configuration with the fix. Its 1.2 netlists and layouts are those of the
+working build that was signed off whole (same digests).
 
 Figures of releases 1.0 and 1.1
 -------------------------------

@@ -73,6 +73,15 @@ the same, then the hand-off views.
    * - commit
      - wall time
      - result
+   * - 76f9532
+     - 2 h 52 min 1 s
+     - ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` in a clone beside the specification's
+       lock, 16:58 to 19:50 UTC: SIGNOFF PASS for all seven configurations as release runs
+       with the lock and the record compared, every own check passing (the SRAM gate check,
+       flat timing at +20.1 ps setup and +12.9 ps hold, the power formula and the four-state
+       runs included), and ``make handoff`` after them. The 1.2 netlists and layouts equal
+       those of the working build signed off whole at 76f9532 (same digests)
+       (``signoff/release.txt``)
    * - 243036c
      - 3 h 7 min 7 s
      - ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` in a clone beside the specification's

@@ -48,9 +48,11 @@ built again with that fix, give SIGNOFF PASS in whole runs at 76f9532: the
 partition draws 29.69 mW against the goal of 43.7 mW (1.1: 48.59 mW) and the
 top 28.20 mW of its own against 38.8 mW (1.1: 43.17 mW), run record *Release
 1.2 SRAM clock enables*. Footprint, pins and the port registers' mean clock
-insertion equal 1.1's. Release 1.2 is not yet given: the clean `make signoff
-SIGNOFF_FLAGS=--release` from an empty build folder at 76f9532 has not ended
-(`doc/releases.rst`).
+insertion equal 1.1's. Release 1.2 is commit 76f9532: a clean `make signoff
+SIGNOFF_FLAGS=--release` there, in a clone beside the specification's lock
+with an empty build folder, gave SIGNOFF PASS for all seven configurations as
+release runs, with every own check passing, in 2 h 52 min 1 s
+(`runs/signoff/release.txt`, `doc/releases.rst`).
 
 Releases are named by commit (`doc/releases.rst`), since tags do not travel
 with the branch.
