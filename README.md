@@ -88,8 +88,10 @@ Open items and known weaknesses:
 - Stale SRAM read data is poisoned in RTL runs only
   (`tests/cases/stale_read_poison.py`); see `tb/pending`.
 - Clock gating inferred in synthesis saved 0.68 mW at the top and 0.10 mW in
-  the partition on measurement builds, and is not in release 1.2 (run records
-  of release 1.2).
+  the partition on measurement builds of the first 1.2 build, and is not in
+  release 1.2 (run records of release 1.2). It was not tried on the gated
+  build, whose goals hold with 14.0 mW (partition) and 10.6 mW (top's own) to
+  spare, since taking it in would need another clean release run.
 - The flow's final report (`make report`) reads the constraints before the
   extraction, so its port budgets follow the unextracted clock. On the 1.2 top
   it reads -4.0 ps at ss_cap on a scan input path, while sign-off's worst
