@@ -42,9 +42,9 @@ A core reset alone does the following.
 
 A ring reset alone does the following.
 
-* The ring node forwards every byte, decrements the hop count of every frame
-  and executes and counts nothing (see `Ring node`_). After the reset ends the
-  node decodes nothing until it has seen one idle cycle on ``ring_in_valid``.
+* The ring node forwards every byte and decrements the hop count of every
+  frame, but executes and counts nothing until it has seen one idle cycle on
+  ``ring_in_valid`` after the reset has ended (see `Ring node`_).
 * The ring registers return to their defaults. The core keeps its captured
   configuration for the tile that is running. The ring sends the defaults
   to the core within one round trip, and the core samples them at the next
@@ -99,9 +99,12 @@ routed top (``make DESIGN=palani_bp port-clocks``).
      - 184.8 to 185.4
      - 95.7 to 96.3
 
-Release 1.2 keeps the mean latency of each group, and its earliest and latest
-register, within 10 ps of release 1.1's at SS and at FF, so a chip that takes its views in place of 1.1's needs
-no change to its tree or to the timing of its fabric paths.
+In release 1.2 the mean latency over each clock's port registers, and the
+earliest and latest register of every group, are within 10 ps of release
+1.1's at SS and at FF, except the latest ``load_ready`` register, which is
+13.6 ps later at SS and 11.2 ps later at FF. A chip that takes the 1.2 views
+in place of 1.1's keeps its clock tree and re-times its fabric paths with the
+new views.
 
 Top-level ports
 ---------------
@@ -256,9 +259,11 @@ Packets are taken strictly in order. The header's type is in
      - [9:8] engine
 
 A header beat that has to wait is itself accepted, and ``load_ready`` is then
-low from the next cycle until the wait ends. Unused header bits are ignored. A header of types 6 to 15 is taken as a NOP
-and sets the framing error bit in ``STATUS``. The packet length comes from the
-type alone. A beat whose ``load_last`` disagrees with that length sets the
+low from the next cycle until the wait ends. ``load_ready`` is high in every
+other cycle, from the first cycle after a core reset ends. Unused bits of
+header and payload beats are ignored. A header of types 6 to 15 is taken as a
+NOP and sets the framing error bit in ``STATUS``. The packet length comes from
+the type alone. A beat whose ``load_last`` disagrees with that length sets the
 framing error bit and is otherwise processed normally.
 
 TILE
@@ -298,10 +303,11 @@ WINDOW
 
 A pass is complete when every engine has received both a VIEW and a WINDOW
 since its GROUP. A source must complete each pass before it sends the next
-GROUP, because a pass left incomplete never issues and the stream then stalls. A packet that repeats one of them before the pass is
-complete overwrites it. A VIEW or WINDOW that arrives when no pass is open
-(before the first GROUP after a reset, or after the open pass is complete) is
-consumed, discarded, and sets the framing error bit.
+GROUP, because a pass left incomplete never issues and the stream then
+stalls. A packet that repeats one of them before the pass is complete
+overwrites it. A VIEW or WINDOW that arrives when no pass is open (before the
+first GROUP after the TILE that ends a recovery, or after the open pass is
+complete) is consumed, discarded, and sets the framing error bit.
 
 Passes belong to tiles in order. A pass has issued when its last voxel has
 been issued. The first pass count passes after a TILE are
@@ -382,15 +388,18 @@ after the sixth byte, provided that ``ring_in_valid`` is then low.
 A frame of other than six bytes is executed nowhere. A target node cannot
 know the length before byte 1 has left, so a cut frame may carry its done bit
 and, for a read, the bytes of read data that it still reached. No write
-commits, and every node that the frame reaches counts it in ``RING_ERRORS``. Every frame a node sees
-out of reset is counted in ``RING_FRAMES``. Both counters count a frame in the
-cycle after it ends.
+commits, and every node that decodes the frame counts it in ``RING_ERRORS``.
+Every frame that a node decodes is counted in ``RING_FRAMES``. Both counters
+count a frame in the cycle after it ends.
 
-A frame whose byte 0 arrives before the synchronized ring reset has ended is
-ignored for its whole length. During a ring reset the node executes and counts nothing, so a frame meant for
+During a ring reset the node executes and counts nothing, so a frame meant for
 it returns with done clear, and no other node executes it because its hop
-count has passed 0. After the reset the node ignores frames until it has seen
-an idle cycle.
+count has passed 0. A frame that a ring reset cuts is executed up to the edge
+at which the reset takes effect. Its later bytes pass unchanged, and it is not
+counted. The node decodes nothing until it has seen one idle cycle after the
+reset has ended. A frame whose byte 0 arrives before that idle cycle, in the
+reset or after it, is ignored for its whole length. A frame that the node
+ignores this way is neither executed nor counted.
 
 Registers
 ~~~~~~~~~
@@ -437,12 +446,12 @@ Registers
      - RING_FRAMES
      - read
      - 0
-     - frames seen, wrapping
+     - frames decoded, wrapping
    * - 7
      - RING_ERRORS
      - read
      - 0
-     - frames of other than six bytes, wrapping
+     - decoded frames of other than six bytes, wrapping
 
 CONFIG bits other than those listed read 0. Other indices read 0 and ignore
 writes. A write to a read-only register is
@@ -620,13 +629,14 @@ Accumulation
 
 Each voxel's four contributions, one from each engine for the same voxel,
 are added exactly. The first pass of a tile writes that sum, saturated to
-signed 32 bits, into the voxel's accumulator. Every later pass writes
-``sat32(accumulator + sum)``. The last pass does not write back but sends
-``sat32(accumulator + sum)`` (``sat32(sum)`` when the tile has one pass),
-shifted by ``out_shift``, on the voxel stream. Any saturation of an
-accumulator sets the ``saturated`` status bit. The engines' own clamp of a
-contribution is not reported. Each contribution with ``con_outside`` high adds 1
-to ``OUTSIDE_COUNT``.
+signed 32 bits (``sat32(sum)``), into the voxel's accumulator. Every later
+pass writes ``sat32(accumulator + sum)``. The last pass does not write back
+but sends ``sat32(accumulator + sum)`` (``sat32(sum)`` when the tile has one
+pass), shifted by ``out_shift``, on the voxel stream. Every sat32 of the
+accumulation that clips its value, the last pass's included, sets the
+``saturated`` status bit. The engines' own clamp of a contribution is not
+reported. Each contribution with ``con_outside`` high adds 1 to
+``OUTSIDE_COUNT``.
 
 Partition ports
 ---------------

@@ -636,12 +636,10 @@ judges it. The scan pins are left out of that choice, since they shift at
 100 MHz.
 
 The trunk from the port to the hub carries the clock insertion that the chip
-sees (see *Interface and behaviour*, section "Clock insertion at the ports").
-The mean latency of the registers behind the stream and ring ports stays that
-of release 1.1 within 10 ps at SS and at FF, and so do the earliest and the
-latest register of each port group. The difference is made up on the
-trunk, which every register shares, so paths between registers pay no derate
-for it.
+sees (see *Interface and behaviour*, section "Clock insertion at the ports",
+for release 1.2's figures). The trunk holds the mean latency of each clock's
+port registers within 10 ps of release 1.1's at SS and at FF. Every register
+shares it, so paths between registers pay no derate for the difference.
 
 The partition's tree is built the same way around its own eight gates (the
 view parameter beats), from its ``clk_core`` pin.
