@@ -34,21 +34,29 @@ A core reset alone does the following.
   is cut short without ``vox_last``.
 * The load stream resynchronizes as given in `Load stream recovery after a
   core reset`_.
-* The core's copy of the configuration returns to the register defaults. No
-  tile starts until a configuration has been captured from the ring domain,
-  which happens within one handshake round trip (see `Register crossings`_).
-* The ring domain keeps running. Its copy of the core status follows the
-  reset core within one round trip.
+* The core's copy of the configuration returns to the register defaults, and
+  no tile starts until the core has captured a configuration from the ring
+  domain. The first capture comes about one round trip after the reset ends,
+  and at most two round trips after it when the reset was shorter than one
+  round trip (see `Register crossings`_).
+* The ring domain keeps running. From two round trips after the reset takes
+  effect until the reset ends, its copy of ``STATUS``, ``TILES_DONE`` and
+  ``OUTSIDE_COUNT`` reads the reset core's values.
 
 A ring reset alone does the following.
 
 * The ring node forwards every byte and decrements the hop count of every
   frame, but executes and counts nothing until it has seen one idle cycle on
   ``ring_in_valid`` after the reset has ended (see `Ring node`_).
-* The ring registers return to their defaults. The core keeps its captured
-  configuration for the tile that is running. The ring sends the defaults
-  to the core within one round trip, and the core samples them at the next
-  tile start.
+* The ring registers return to their defaults. The core keeps its copy of
+  the configuration while the ring is in reset and receives the defaults
+  within one round trip after the reset ends. A tile that is running keeps
+  the configuration sampled at its start.
+* The ring's copy of ``STATUS``, ``TILES_DONE`` and ``OUTSIDE_COUNT`` returns
+  to the defaults. Its first capture after the reset comes at most two round
+  trips after the reset ends and holds values that the core held after the
+  reset ended. A read in the first round trip after the reset therefore
+  returns the default or a value that the core held in that round trip.
 
 Clock insertion at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -461,10 +469,11 @@ ignored. In both cases the frame is executed and returns with done set.
 running or not yet released. Beats still in the output FIFO do not count.
 ``framing error`` and ``saturated`` are sticky and read 0 while
 ``CONFIG.clear_status`` is 1. To clear them in the core, ``clear_status`` must
-stay 1 for at least one crossing round trip (about 60 ns). ``TILES_DONE``
-counts in the cycle after a tile's last beat is accepted. ``configured`` is 1 once the core has captured a
-configuration since its reset. ``TILES_DONE``, ``OUTSIDE_COUNT`` and
-``STATUS`` are core registers, read through the ring domain's copy.
+stay 1 for at least one round trip of the crossing (see `Register
+crossings`_). ``TILES_DONE`` counts in the cycle after a tile's last beat is
+accepted. ``configured`` is 1 once the core has captured a configuration
+since its reset. ``TILES_DONE``, ``OUTSIDE_COUNT`` and ``STATUS`` are core
+registers, read through the ring domain's copy.
 
 Register crossings
 ~~~~~~~~~~~~~~~~~~
@@ -474,9 +483,24 @@ toggle handshake, and the core-to-ring crossing carries ``STATUS``,
 ``TILES_DONE`` and ``OUTSIDE_COUNT`` the same way. Each sender captures its
 bundle and toggles its request whenever the acknowledge it has synchronized
 equals its request. Each receiver takes the bundle and toggles its acknowledge
-whenever the request it has synchronized differs from its acknowledge. The
-receiver's copy therefore follows the sender within one round trip, after a
-reset of either side. Each receiver's copy resets to the register defaults.
+whenever the request it has synchronized differs from its acknowledge. A
+round trip is two synchronizer edges and one register edge in each domain,
+at most three ``clk_ring`` and three ``clk_core`` cycles (32.8 ns). A change
+waits up to one round trip for the sender's next transfer, which reaches the
+core within three ``clk_core`` cycles and the ring within three ``clk_ring``
+cycles. The core's copy of ``CONFIG`` therefore follows the ring within one
+round trip, and the ring's copy of the core registers follows the core within
+two.
+
+A receiver holds its acknowledge low and its copy at the register defaults
+while its own side is in reset. It acknowledges the first request after the
+reset without taking the bundle, and takes the bundle of the next request.
+The status sender keeps transferring while the core is in reset, with the
+core registers at their reset values. The configuration sender stops while
+the ring is in reset. The core can then still capture the last bundle that
+the ring sent before its reset, but nothing newer until the ring's reset has
+ended. A core released while the ring is in reset starts no tile until its
+first capture, about one round trip after the ring's reset ends.
 
 Engine arithmetic
 -----------------

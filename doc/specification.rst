@@ -105,10 +105,11 @@ while ``scan_en`` is 0, in and out of reset (see section "Scan").
 
 The configuration crosses from the ring domain to the core, and status and
 counters cross back, each as a held bundle qualified by a toggle handshake.
-A sender starts a new transfer whenever its handshake is idle, so a receiver
-follows its sender within one round trip after either side is reset. Every
-crossing and every asynchronous input is bounded by ``set_max_delay`` of one
-``clk_core`` period or less. There are no multicycle paths.
+The status keeps crossing while the core is in reset, and the configuration
+stops while the ring is in reset. What each side sees during and after a
+reset is given in *Interface and behaviour*, section "Register crossings".
+Every crossing and every asynchronous input is bounded by ``set_max_delay``
+of one ``clk_core`` period or less. There are no multicycle paths.
 
 .. list-table::
    :header-rows: 1
