@@ -20,10 +20,10 @@
     "rtl/reset_sync.sv",
     "build/lp_rtl/src/rtl/sram_256x64.sv",
     "build/lp_rtl/src/rtl/sram_256x128.sv",
-    "rtl/handshake_sender.sv",
-    "rtl/handshake_receiver.sv",
+    "build/lp_rtl/src/rtl/handshake_sender.sv",
+    "build/lp_rtl/src/rtl/handshake_receiver.sv",
     "rtl/ring_node.sv",
-    "rtl/ring_sync.sv",
+    "build/lp_rtl/src/rtl/ring_sync.sv",
     "rtl/load_ingress.sv",
     "rtl/tile_sequencer.sv",
     "rtl/ctrl_fetch.sv",
@@ -80,6 +80,10 @@
       "+test=core_reset",
       "+test=last_beat_reset",
       "+test=ring_reset",
+      "+test=core_reset_config",
+      "+test=core_reset_stop",
+      "+test=core_reset_status",
+      "+test=ring_reset_counts",
       "+test=protocol",
       "+test=random +seed=1",
       "+test=random +seed=2"

@@ -18,10 +18,11 @@ $(ECO_RTL_DIR)/patched: $(ECO_RTL_DIR)/sources.stamp
 	@patch -s -d $(ECO_RTL_DIR) -p1 -F 0 -r - < $(ECO_RTL_PATCH)
 	@touch $@
 
-# Release 1.2's RTL: release 1.1's patched copy with the SRAM clock enables applied after it,
-# under the same rules, in a folder of its own so that 1.0 and 1.1 read nothing of it
+# Release 1.3's RTL: release 1.1's patched copy with the SRAM clock enables of 1.2 and then the
+# register crossings' reset handling applied after it, under the same rules, in a folder of its own
+# so that 1.0 and 1.1 read nothing of it
 LP_RTL_DIR ?= build/lp_rtl/src
-LP_RTL_PATCH := eco/sram_clock_enable.patch
+LP_RTL_PATCH := eco/sram_clock_enable.patch eco/register_crossings.patch
 
 .PHONY: lp-rtl
 lp-rtl: $(LP_RTL_DIR)/patched
@@ -33,6 +34,7 @@ $(LP_RTL_DIR)/patched: $(LP_RTL_DIR)/sources.stamp
 	@echo "lp-rtl: $(ECO_RTL_PATCH) and then $(LP_RTL_PATCH) on a copy of rtl/ and tb/ in $(LP_RTL_DIR)"
 	@rm -rf $@ $(LP_RTL_DIR)/rtl $(LP_RTL_DIR)/tb
 	@cp -r rtl tb $(LP_RTL_DIR)/
-	@patch -s -d $(LP_RTL_DIR) -p1 -F 0 -r - < $(ECO_RTL_PATCH)
-	@patch -s -d $(LP_RTL_DIR) -p1 -F 0 -r - < $(LP_RTL_PATCH)
+	@for patch in $(ECO_RTL_PATCH) $(LP_RTL_PATCH); do \
+	  patch -s -d $(LP_RTL_DIR) -p1 -F 0 -r - < $$patch || exit 1; \
+	done
 	@touch $@

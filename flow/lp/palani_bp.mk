@@ -4,9 +4,10 @@ FLOW_SCRIPTS := flow/lp/palani_bp
 export RECOVER_SDC := constraints/palani_bp.lp.recover.sdc
 LP_SETTINGS := flow/lp/palani_bp.mk flow/lp.mk flow/lp/common/setup.tcl $(RECOVER_SDC)
 
-# release 1.2's RTL (make lp-rtl): the functional change of release 1.1 at the outputs, and SRAM
-# wrappers that clock their macros through clock gates
-LP_RTL_CHANGED := rtl/vox_egress.sv rtl/sram_256x64.sv rtl/sram_256x128.sv
+# release 1.3's RTL (make lp-rtl): the functional change of release 1.1 at the outputs, SRAM
+# wrappers that clock their macros through clock gates, and the register crossings' handshakes
+LP_RTL_CHANGED := rtl/vox_egress.sv rtl/sram_256x64.sv rtl/sram_256x128.sv \
+  rtl/handshake_sender.sv rtl/handshake_receiver.sv rtl/ring_sync.sv
 RTL_FILES := $(foreach file,$(RTL_FILES),$(if $(filter $(file),$(LP_RTL_CHANGED)),build/lp_rtl/src/$(file),$(file)))
 
 # The pins are read from release 1.0's floorplan, which 1.1 kept.
