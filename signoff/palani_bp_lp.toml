@@ -100,7 +100,7 @@ sdc = ["constraints/palani_bp.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/palani_bp.shift.sdc"]
+sdc = ["constraints/palani_bp.lp.shift.sdc"]
 
 [[macro]]
 name = "view_engine"

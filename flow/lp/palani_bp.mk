@@ -17,5 +17,6 @@ export PIN_REFERENCE := $(BUILD)/pin_reference.tcl
 # the routed picture stands beside release 1.1's
 ROUTED_PICTURE := doc/images/palani_bp_lp_routed.png
 
-# layout repair leaves out the setup paths into the scan_out gates
+# layout repair gives scan_en's setup paths the shift budget, and shift mode times scan_en
 export REPAIR_SDC := constraints/palani_bp.lp.repair.sdc
+SHIFT_SDC := constraints/palani_bp.lp.shift.sdc
