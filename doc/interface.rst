@@ -107,12 +107,12 @@ routed top (``make DESIGN=palani_bp port-clocks``).
      - 184.8 to 185.4
      - 95.7 to 96.3
 
-In release 1.2 the mean latency over each clock's port registers, and the
+In release 1.3 the mean latency over each clock's port registers, and the
 earliest and latest register of every group, are within 10 ps of release
-1.1's at SS and at FF, except the latest ``load_ready`` register, which is
-13.6 ps later at SS and 11.2 ps later at FF. A chip that takes the 1.2 views
-in place of 1.1's keeps its clock tree and re-times its fabric paths with the
-new views.
+1.1's at SS and at FF, except the latest register of the voxel stream
+(``vox_ready``, ``vox_valid``, ``vox_last`` and ``vox_data``), which is
+12.0 ps earlier at FF. A chip that takes the 1.3 views in place of 1.1's
+keeps its clock tree and re-times its fabric paths with the new views.
 
 Top-level ports
 ---------------
@@ -221,6 +221,10 @@ Top-level ports
      - 21
      -
      - scan chain outputs, every bit 0 while ``scan_en`` is 0
+
+In shift mode the tester changes ``scan_en`` at least one shift period before
+it strobes ``scan_out``, since a ``scan_out`` bit follows ``scan_en`` without a
+register between them.
 
 Both streams follow the usual valid/ready rules. A source holds valid and the
 beat's contents until the beat is accepted. ``vox_valid`` and the voxel beat

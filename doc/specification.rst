@@ -109,7 +109,7 @@ The status keeps crossing while the core is in reset, and the configuration
 stops while the ring is in reset. What each side sees during and after a
 reset is given in *Interface and behaviour*, section "Register crossings".
 Every crossing and every asynchronous input is bounded by ``set_max_delay``
-of one ``clk_core`` period or less. There are no multicycle paths.
+of one ``clk_core`` period or less.
 
 .. list-table::
    :header-rows: 1
@@ -122,7 +122,21 @@ of one ``clk_core`` period or less. There are no multicycle paths.
      - 0
    * - ``shift``
      - both at 100 MHz
-     - 1
+     - timed as an input of both clocks
+
+Shift mode times ``scan_en`` with the shift budgets against the clock of each
+register that it reaches, so its buffer tree to the scan flops, the clock
+gates' test enables, the ``scan_out`` gates and the partitions' pins is
+checked at the slow and fast corners. Between the two clocks it is no
+crossing, because it changes only between shift and capture. Each
+``scan_out`` bit is its chain's last flop gated by ``scan_en``, so the path
+from the ``scan_en`` port to a ``scan_out`` port passes no register, and its
+two budgets of 5,000 ps fill the shift period. The tester changes
+``scan_en`` at least one shift period before it strobes ``scan_out``
+(*Interface and behaviour*, section "Top-level ports"), so that path has two periods
+and is the only multicycle path. At the top alone the partitions' views
+carry no timing arc for their ``scan_en`` pin, which is written in
+functional mode, so flat timing checks ``scan_en`` into the partitions.
 
 .. list-table::
    :header-rows: 1
@@ -638,7 +652,7 @@ judges it. The scan pins are left out of that choice, since they shift at
 
 The trunk from the port to the hub carries the clock insertion that the chip
 sees (see *Interface and behaviour*, section "Clock insertion at the ports",
-for release 1.2's figures). The trunk holds the mean latency of each clock's
+for release 1.3's figures). The trunk holds the mean latency of each clock's
 port registers within 10 ps of release 1.1's at SS and at FF. Every register
 shares it, so paths between registers pay no derate for the difference.
 
