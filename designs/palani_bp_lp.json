@@ -80,10 +80,6 @@
       "+test=core_reset",
       "+test=last_beat_reset",
       "+test=ring_reset",
-      "+test=core_reset_config",
-      "+test=core_reset_stop",
-      "+test=core_reset_status",
-      "+test=ring_reset_counts",
       "+test=protocol",
       "+test=random +seed=1",
       "+test=random +seed=2"

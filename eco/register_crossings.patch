@@ -4,11 +4,12 @@ after a reset longer than a round trip its first capture is of a bundle that the
 after that reset ended. The status sender keeps transferring through a core reset, so the
 ring domain's copy of STATUS, TILES_DONE and OUTSIDE_COUNT follows the reset core. The
 configuration sender still stops in a ring reset. The testbench's cycle model of the
-configuration handshake follows the new receiver, and four runs check the crossings after a
+configuration handshake follows the new receiver, and four cases check the crossings after a
 long reset of either side (core_reset_config, core_reset_stop, core_reset_status,
-ring_reset_counts). Applied after sram_clock_enable.patch to a copy of the sources (make
-lp-rtl). The behaviour is described in "Interface and behaviour", section "Register
-crossings".
+ring_reset_counts), each a run of its own, and the first three also in the core_reset run
+and the last in the ring_reset run, since sign-off takes twelve runs at most. Applied after
+sram_clock_enable.patch to a copy of the sources (make lp-rtl). The behaviour is described
+in "Interface and behaviour", section "Register crossings".
 
 diff -ruN a/rtl/handshake_receiver.sv b/rtl/handshake_receiver.sv
 --- a/rtl/handshake_receiver.sv
@@ -207,7 +208,7 @@ diff -ruN a/tb/palani_bp_tb.sv b/tb/palani_bp_tb.sv
      wait_all_tiles();
      check_core_registers("after run");
    endtask
-@@ -1137,6 +1169,154 @@
+@@ -1137,6 +1169,168 @@
      check_core_registers("after a ring reset");
    endtask
  
@@ -325,8 +326,20 @@ diff -ruN a/tb/palani_bp_tb.sv b/tb/palani_bp_tb.sv
 +    check_core_registers("after a tile behind the long core reset");
 +  endtask
 +
++  // the crossings after long core resets, run after the core reset cases in the same simulation
++  task automatic run_core_reset_crossings();
++    ring_write(REG_CONFIG, CONFIG_DEFAULT);
++    wait_ring_cycles(30);
++    run_core_reset_config();
++    ring_write(REG_CONFIG, CONFIG_DEFAULT);
++    wait_ring_cycles(30);
++    run_core_reset_stop();
++    run_core_reset_status();
++  endtask
++
 +  task automatic run_ring_reset_counts();
 +    logic [31:0] count;
++    int done;
 +    ring_write(REG_CONFIG, 32'h0000_0301);
 +    wait_ring_cycles(30);
 +    source.send_realistic_tile(-16, -8, 0, 1, 1, 3, 0, 1'b1);
@@ -334,12 +347,13 @@ diff -ruN a/tb/palani_bp_tb.sv b/tb/palani_bp_tb.sv
 +    check_core_registers("before the ring reset");
 +
 +    // the second tile completes in the ring reset, which lasts 2 us more
++    done = tiles_received + 1;
 +    source.send_realistic_tile(16, -8, 0, 1, 2, 3, 1, 1'b1);
 +    wait_load_drained();
 +    @(negedge clk_ring);
 +    #(2.3);
 +    rst_ring_n = 1'b0;
-+    wait_tiles(2);
++    wait_tiles(done);
 +    wait_ring_cycles(200);
 +    @(posedge clk_ring);
 +    #(3.3);
@@ -351,10 +365,11 @@ diff -ruN a/tb/palani_bp_tb.sv b/tb/palani_bp_tb.sv
 +    wait_ring_cycles(3);
 +    ring_read(REG_TILES_DONE, count);
 +    note($sformatf("TILES_DONE reads %0d in the first round trip after the ring reset", count));
-+    if (count != 0 && count != 2) begin
-+      fail($sformatf("TILES_DONE reads %0d in the first round trip after a ring reset, expected 0 or 2", count));
++    if (count != 0 && count != done) begin
++      fail($sformatf("TILES_DONE reads %0d in the first round trip after a ring reset, expected 0 or %0d", count,
++                     done));
 +    end
-+    ring_expect(REG_TILES_DONE, 32'd2, '1, "second TILES_DONE read after a ring reset");
++    ring_expect(REG_TILES_DONE, done, '1, "second TILES_DONE read after a ring reset");
 +    ring_expect(REG_CONFIG, CONFIG_DEFAULT, '1, "CONFIG after a ring reset");
 +    check_core_registers("after a ring reset");
 +  endtask
@@ -362,10 +377,30 @@ diff -ruN a/tb/palani_bp_tb.sv b/tb/palani_bp_tb.sv
    task automatic run_protocol();
      int t;
      source.header_noise = 1'b1;
-@@ -1383,6 +1563,10 @@
-       "core_reset": run_core_reset();
+@@ -1359,7 +1553,7 @@
+     case (test_name)
+       "workload": watchdog_ns = 60000.0;
+       "backpressure": watchdog_ns = 80000.0;
+-      "core_reset": watchdog_ns = 120000.0;
++      "core_reset": watchdog_ns = 160000.0;
+       default: watchdog_ns = 60000.0;
+     endcase
+ 
+@@ -1380,9 +1574,19 @@
+       "lockstep": run_lockstep();
+       "power_up": run_power_up();
+       "ring": run_ring();
+-      "core_reset": run_core_reset();
++      "core_reset": begin
++        run_core_reset();
++        run_core_reset_crossings();
++      end
        "last_beat_reset": run_last_beat_reset();
-       "ring_reset": run_ring_reset();
+-      "ring_reset": run_ring_reset();
++      "ring_reset": begin
++        run_ring_reset();
++        run_ring_reset_counts();
++      end
 +      "core_reset_config": run_core_reset_config();
 +      "core_reset_stop": run_core_reset_stop();
 +      "core_reset_status": run_core_reset_status();
