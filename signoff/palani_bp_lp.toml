@@ -123,9 +123,9 @@ model = ["tb/ram/fakeram7_256x32.sv", "tb/checks/sram_clock_check.sv"]
 
 [[crossing]]
 scheme = "synchroniser"
-modes = ["func"]
+modes = ["func", "shift"]
 from = ["rst_core_n", "rst_ring_n"]
-reason = "asynchronous reset ports, each into the two-stage synchronizer of its own domain"
+reason = "asynchronous reset ports, each into the two-stage synchronizer of its own domain, in shift mode too, where scan_en is timed and not held"
 
 [[crossing]]
 scheme = "synchroniser"
