@@ -121,14 +121,16 @@ of one ``clk_core`` period or less.
      - as above
      - 0
    * - ``shift``
-     - both at 100 MHz
-     - timed as an input of both clocks
+     - both at 100 MHz from one tester timeset
+     - timed as an input
 
-Shift mode times ``scan_en`` with the shift budgets against the clock of each
-register that it reaches, so its buffer tree to the scan flops, the clock
-gates' test enables, the ``scan_out`` gates and the partitions' pins is
-checked at the slow and fast corners. Between the two clocks it is no
-crossing, because it changes only between shift and capture. Each
+In shift mode both clocks come from one tester timeset, so their edges keep
+a fixed phase. Shift mode times ``scan_en`` with its shift budget against
+``clk_core`` into the registers of both clocks, so its buffer tree to the
+scan flops, the clock gates' test enables, the ``scan_out`` gates and the
+partitions' pins is checked at the slow and fast corners. The handshakes'
+requests, acknowledges and bundles keep their bound of one ``clk_core``
+period there too, since the tester may set either phase. Each
 ``scan_out`` bit is its chain's last flop gated by ``scan_en``, so the path
 from the ``scan_en`` port to a ``scan_out`` port passes no register, and its
 two budgets of 5,000 ps fill the shift period. The tester changes
