@@ -504,3 +504,35 @@ requirements and the specification. Findings that no run covers yet say so in th
      - The specification states that the block has no memory self-test and that a test access
        must raise the wrapper's enable.
      - specification, section "Memories"
+   * - R38 Register crossings lose a change made during the other side's reset
+     - A ``CONFIG`` of ``out_shift`` 5 written 200 cycles into a core reset of 3,000 cycles was
+       missed by the first tile after it, and ``run`` 0 written the same way did not stop that
+       tile. Through a core reset the ring read ``STATUS`` 0xE and ``TILES_DONE`` 2 from before
+       it, and after a long ring reset the first read of ``TILES_DONE`` returned the count from
+       before that reset. Each receiver took, first after its own reset, the bundle that its
+       sender had captured before the reset, and the core's status sender sent nothing in a core
+       reset. R7's runs wrote ``CONFIG`` only before a reset and read status only after it.
+     - serious
+     - Release 1.3 (``eco/register_crossings.patch``). A receiver holds its acknowledge at 0 in
+       its own reset and acknowledges the first request after it without taking the bundle. The
+       status sender keeps transferring through a core reset, with the core's registers at
+       their reset values, and the configuration sender still stops in a ring reset. After a
+       reset shorter than a round trip the first capture can still hold a bundle taken up to
+       two ``clk_core`` cycles before the reset ended.
+     - testbench runs ``core_reset_config``, ``core_reset_stop``, ``core_reset_status`` and
+       ``ring_reset_counts``, each failing on release 1.2's RTL, and in the sign-off list as
+       part of ``core_reset`` and ``ring_reset``
+   * - R39 ``scan_en`` timed in no mode at the top
+     - The top's shift constraints held ``scan_en`` at 1 and its functional ones at 0, and flat
+       timing read the same, so its tree to the 6,830 scan flops, the clock gates' test
+       enables, the 21 ``scan_out`` gates and the partitions' pins had no setup or hold check.
+       The partition signs off on ``scan_en`` within 5,000 ps of the clock, and nothing checked
+       the top's share.
+     - serious
+     - Release 1.3's shift mode times ``scan_en`` with its shift budget into the registers of
+       both clocks, which come from one tester timeset there. Its paths through the ``scan_out``
+       gates, which pass no register, have two shift periods (specification, section "Clocks,
+       resets and modes"). Layout repair times its setup paths with a stricter requirement on
+       ``clk_core``'s period. The partitions' views have no arc for their ``scan_en`` pin, so
+       only flat timing checks it into them.
+     - sign-off's shift mode at SS and FF, flat timing in shift mode
