@@ -36,14 +36,14 @@
       "rtl/contrib_sum.sv",
       "rtl/ctrl_fetch.sv",
       "rtl/disp_interp.sv",
-      "rtl/handshake_receiver.sv",
-      "rtl/handshake_sender.sv",
+      "build/lp_rtl/src/rtl/handshake_receiver.sv",
+      "build/lp_rtl/src/rtl/handshake_sender.sv",
       "rtl/load_ingress.sv",
       "rtl/palani_bp.sv",
       "rtl/pos_broadcast.sv",
       "rtl/reset_sync.sv",
       "rtl/ring_node.sv",
-      "rtl/ring_sync.sv",
+      "build/lp_rtl/src/rtl/ring_sync.sv",
       "build/lp_rtl/src/rtl/sram_256x128.sv",
       "build/lp_rtl/src/rtl/sram_256x64.sv",
       "rtl/sync_2ff.sv",
