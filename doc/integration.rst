@@ -60,7 +60,8 @@ Clocks and resets
 -----------------
 
 ``clk_core`` runs at 1.0667 GHz and ``clk_ring`` at 100 MHz, with no phase
-relation between them. In shift mode both run at 100 MHz.
+relation between them. In shift mode both run at 100 MHz, and from release
+1.3 on the tester drives them from one timeset, so that their phase is fixed.
 
 ``rst_core_n`` and ``rst_ring_n`` are active low and may be asserted and
 released at any time relative to their clocks. The chip needs no synchronizer
@@ -417,3 +418,38 @@ The chip re-times its fabric paths with the new Liberty views and the new netlis
 and changes nothing else. The partition's views replace ``updated/view_engine`` only under the
 1.2 top, since the 1.2 top's clock tree is balanced against them.
 
+
+Release 1.3
+-----------
+
+Release 1.3 changes the top of release 1.2 in two ways, laid out once from synthesis (run record
+*Release 1.3 register crossings and scan_en timing*). The partition is release 1.2's, and its
+views are unchanged. The top's views are in ``build/handoff/lp/palani_bp`` (``make lp-handoff``)
+and replace release 1.2's.
+
+* Register crossings. After a reset of one side, the receiving side's copy holds its reset
+  value until it captures a bundle that the sender took after that reset. A ``CONFIG`` written
+  over the ring while the core alone is in reset takes effect at the first tile after the
+  reset, and the ring reads ``STATUS``, ``TILES_DONE`` and ``OUTSIDE_COUNT`` as the reset core
+  holds them (*Interface and behaviour*, sections "Clocks and resets" and "Register
+  crossings"). The first configuration after a core reset is captured about one round trip
+  after the reset ends, where release 1.2 captured it at once.
+* SDC. The functional constraints are those of release 1.2. The shift constraints
+  (``constraints/palani_bp.lp.shift.sdc``) time ``scan_en`` like any other input, which
+  assumes that the tester drives both clocks from one timeset in shift and changes ``scan_en``
+  at least one shift period before it strobes ``scan_out``.
+* LEF. Outline, pins and class are those of release 1.1 (``make DESIGN=palani_bp
+  lp-lef-compare``: 0 differences), and the floorplan comparison holds every pin, SRAM,
+  partition, keep-out and channel in place.
+* Liberty, netlist, SPEF and GDS are new. The chains keep their ports and lengths, and their
+  flop order is new, so scan patterns must be made again from the new netlist.
+* Clock insertion at the ports (``make DESIGN=palani_bp lp-port-clocks``, routed and extracted).
+  Every group's earliest and latest register is within 10 ps of release 1.1 at SS and FF, except
+  the latest register of the voxel stream at FF, 12.0 ps earlier (291.6 against 303.6 ps). Each
+  clock's mean is within 2.2 ps of 1.1 (tree stage). The chip re-times its fabric paths with the
+  new views.
+* Power on the workload at TT, by sign-off: the whole top 146.71 mW, of which 27.95 mW is the
+  top's own, against the goal of 38.8 mW. The static drop is 1.00%.
+* Timing. Sign-off passes in both modes: functional setup +31.0 ps and hold +10.6 ps, shift setup
+  +751.6 ps with ``scan_en`` timed. Flat timing across the hierarchy gives +20.1 ps setup and
+  +8.4 ps hold in functional mode, and +749.0 ps and +10.8 ps in shift mode.

@@ -411,6 +411,11 @@ Records
        gates, setup moves in recovery, the partitions' clock offset, repair constraints), a
        whole sign-off run (own power 42.72 mW against 38.8 mW, every other check passing),
        three attempts at the goal, and the before-and-after table against 1.1
+   * - ``lp_crossings.rst``
+     - release 1.3's top: the register crossings after a reset of one side and the four runs that
+       fail on release 1.2's RTL, ``scan_en`` timed in shift mode, the repair constraints' first
+       two tries, the M3 corner marker at a partition's edge and its keep-out in the final stage,
+       SIGNOFF PASS at 03c3c44's sources, and the before-and-after table against 1.2
    * - ``lp_sram_gating.rst``
      - release 1.2 with the SRAM clock gates: planted gate faults, power by group, by SRAM and
        by copy before and after at each level, the SRAM gates in the trees, flat timing, port
