@@ -6,7 +6,12 @@ commit, because tags are not carried with the branch. A release is given when
 a clean ``make signoff`` (an empty build folder, every level from RTL to GDS,
 the ECOs included) has run on its sources, and ``signoff run --release`` of
 every sign-off configuration has given SIGNOFF PASS on that build, with the
-specification's lock and the recorded figures compared.
+specification's lock and the recorded figures compared. A release that changes
+only some configurations is given when a clean build of those configurations,
+and of every configuration that they read, has run on its sources and
+``signoff run --release`` of each changed configuration has given SIGNOFF PASS
+on that build. The others keep the release runs of the release that last
+changed them.
 
 .. list-table::
    :header-rows: 1
@@ -51,6 +56,19 @@ specification's lock and the recorded figures compared.
        run
      - ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` at 76f9532 on an empty
        build, beside the lock, 2 h 52 min 1 s
+   * - 1.3
+     - ``d8cb792``, with its run records in the commits after it
+     - The 1.2 top built again from synthesis with two mends: register crossings
+       that after a reset of one side take no bundle captured before that reset
+       (``eco/register_crossings.patch``), and shift constraints that time
+       ``scan_en``, with both clocks from one tester timeset in shift. The
+       partition is 1.2's.
+     - SIGNOFF PASS for ``view_engine_lp`` and ``palani_bp_lp`` from release runs
+       (``--release``) on the clean build. The five earlier configurations are
+       unchanged, and their release runs are those of 1.2
+     - every configuration that the two 1.2 levels read built on an empty build
+       folder in a clone beside the lock at 97dc6b1, with both levels' own
+       checks (51 min), then the release runs at d8cb792
 
 Between 813dff7 and 1ba1c77 only run records and the four-state run on the
 routed netlists changed, which ``make signoff`` does not run. The commits up to
@@ -72,6 +90,16 @@ are met (run record *Release 1.2 SRAM clock enables*). The first gated build clo
 in scan shift, which the SRAM gate check found before release, and the clean run at 76f9532
 rebuilt every configuration with the fix. Its 1.2 netlists and layouts are those of the
 working build that was signed off whole (same digests).
+
+Releases 1.0 to 1.2 carry the register crossing fault of design review R38: a
+``CONFIG`` written while the core alone is in reset is missed by the first tile
+after it, and through a core reset the ring reads the status from before it.
+They also leave ``scan_en`` untimed at the top (R39). Release 1.3 mends both on
+the top of 1.2. Its clean build covers the two 1.2 levels and what they read,
+not a whole ``make signoff``, and its netlists and DEFs equal those of the
+working build that was signed off whole (same digests). The top's GDS files
+have the same length and differ in 1,944 bytes, of which the first are the
+library's time stamps; the rest were not traced.
 
 Figures of releases 1.0 and 1.1
 -------------------------------

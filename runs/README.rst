@@ -95,6 +95,23 @@ the same, then the hand-off views.
        digests). make stopped before ``make handoff``, because two runs failed
        (``signoff/release.txt``)
 
+.. list-table:: release 1.3
+   :header-rows: 1
+
+   * - commit
+     - wall time
+     - result
+   * - 97dc6b1, then d8cb792
+     - 51 min for the builds, then 1 h 23 min for the release runs
+     - In a clone beside the specification's lock with an empty build folder at 97dc6b1,
+       THREADS=8: the kit update, both 1.0 levels, both kit update ECOs, the functional ECO at
+       the outputs, and ``make checks-view_engine_lp checks-palani_bp_lp`` with every own check
+       passing (07:32 to 08:23 UTC). At d8cb792, whose changes since 97dc6b1 the builds do not
+       read, ``signoff run --release`` of ``view_engine_lp`` and ``palani_bp_lp`` side by side,
+       and ``make lp-power-formula`` once the partition's run had ended: SIGNOFF PASS for both
+       with the lock and the record compared (``signoff/release.txt``). The netlists and DEFs
+       equal the working build's. ``make lp-handoff`` was not run there
+
 Figures of the clean runs (flow reports, the project's scripts and whole sign-off runs; slack in
 ps; the original design from f9ffd63, which 09bf894 and 813dff7 repeat, and the ECO from
 813dff7):

@@ -54,6 +54,24 @@ with an empty build folder, gave SIGNOFF PASS for all seven configurations as
 release runs, with every own check passing, in 2 h 52 min 1 s
 (`runs/signoff/release.txt`, `doc/releases.rst`).
 
+Release 1.3 changes the 1.2 top in two ways, laid out once from synthesis
+(run record *Release 1.3 register crossings and scan_en timing*). Its RTL
+(`eco/register_crossings.patch`, after 1.2's patch) mends the register
+crossings after a reset of one side: a `CONFIG` written while the core alone
+is in reset now shapes the first tile after it, and the ring reads the reset
+core's status through a core reset (design review R38). Releases 1.0 to 1.2
+carry that fault. Its shift constraints time `scan_en`, which no mode of the
+top timed before (R39). The partition is 1.2's. The top gives SIGNOFF PASS in
+a whole run at 8f803aa: own power 27.95 mW against 38.8 mW, setup +31.0 ps,
+hold +10.6 ps, shift setup +751.6 ps with `scan_en` timed. Release 1.3 is
+commit d8cb792: every configuration that the two 1.2 levels read was built on
+an empty build folder in a clone beside the specification's lock, with both
+levels' own checks, and release runs of `view_engine_lp` and `palani_bp_lp`
+there gave SIGNOFF PASS with the lock and the record compared
+(`runs/signoff/release.txt`, `doc/releases.rst`). No whole `make signoff`
+ran at 1.3; the five earlier configurations are unchanged and keep 1.2's
+release runs.
+
 Releases are named by commit (`doc/releases.rst`), since tags do not travel
 with the branch.
 
@@ -70,32 +88,50 @@ a copy (`eco/README.rst`), so that the frozen RTL and 1.0 rebuild as they were.
 
 Open items and known weaknesses:
 
-- Hold delay cells in release 1.2: 943 in the partition and 1,247 at the top,
-  within the aims of 1,000 and 1,500 (1.1: 1,916 and 2,197). The first gated
-  build held 1,045 and 1,504; the rebuild after the test enable fix placed
-  differently and needed fewer.
+- Hold delay cells in release 1.3: 943 in the partition (1.2's) and 1,396 at
+  the top, within the aims of 1,000 and 1,500 (1.1: 1,916 and 2,197; 1.2's
+  top 1,247).
 - The partition's SRAM gates are all at the largest ICG, and the latest SRAM
   is clocked 14.8 ps after the partition's register mean at SS (design review
   R34).
-- The latest `load_ready` register at the top is clocked 13.6 ps later than in
-  1.1 at SS and 11.2 ps later at FF, outside the 10 ps that holds for every
-  other group's earliest and latest register and for each clock's mean.
+- The latest register of the voxel stream (`vox_ready`, `vox_valid`,
+  `vox_last`, `vox_data`) at the top is clocked 12.0 ps earlier than in 1.1 at
+  FF, outside the 10 ps that holds for every other group's earliest and latest
+  register and for each clock's mean (release 1.2 missed it on the latest
+  `load_ready` register instead, by 13.6 ps at SS).
 - The partitions' registers stand about 45 ps after the top's at SS, which
   flat timing includes in the port budgets. The top's recovery reads its
   `clk_core` inputs with 45 ps less budget for that
   (`constraints/palani_bp.lp.recover.sdc`); the offset is a measured figure
   of one build, not computed by the flow.
+- After a reset shorter than one handshake round trip, the first capture of a
+  register crossing can still hold a bundle that its sender took up to two
+  `clk_core` cycles before the reset ended, and a ring reset that takes effect
+  within a round trip after a core reset ends can meet the core's first
+  capture, of the last `CONFIG` sent before it (design review R38). The
+  testbench covers resets longer than a round trip.
+- The path from `scan_en` through each `scan_out` gate has two shift periods
+  in sign-off (a multicycle path). Its proof is the tester rule in
+  *Interface and behaviour*, section "Top-level ports"; no testbench run
+  changes `scan_en` during shift. The partitions' views carry no arc for their
+  `scan_en` pin, so at the top alone `scan_en` is timed only up to those pins,
+  and flat timing times it into the partitions.
+- Sign-off's deck reads a sample of the die (228 of the top's 1,140 windows of
+  10 um). One M3 corner-to-corner marker beside a partition's edge, in the
+  first 1.3 build, is routed around by the top's final stage
+  (`flow/lp/palani_bp/final.tcl`). The router sees a partition's M3 only as
+  merged boxes, so such a marker can stand in a window that the sample leaves
+  out.
 - Stale SRAM read data is poisoned in RTL runs only
   (`tests/cases/stale_read_poison.py`); see `tb/pending`.
 - Clock gating inferred in synthesis saved 0.68 mW at the top and 0.10 mW in
   the partition on measurement builds of the first 1.2 build, and is not in
-  release 1.2 (run records of release 1.2). It was not tried on the gated
-  build, whose goals hold with 14.0 mW (partition) and 10.6 mW (top's own) to
-  spare, since taking it in would need another clean release run.
+  releases 1.2 and 1.3 (run records of release 1.2). It was not tried on the gated
+  build, whose goals hold with 14.0 mW (partition) and 10.9 mW (top's own, in
+  1.3) to spare, and release 1.3 takes no change beyond its two mends.
 - The flow's final report (`make report`) reads the constraints before the
-  extraction, so its port budgets follow the unextracted clock. On the 1.2 top
-  it reads -4.0 ps at ss_cap on a scan input path, while sign-off's worst
-  setup is +30.3 ps and the recovery stage's +20.0 ps at ss_cap.
+  extraction, so its port budgets follow the unextracted clock. On the 1.3 top
+  it reads -2.3 ps at ss_cap, while sign-off's worst setup is +31.0 ps.
 - The top leaves out every cell that the kit update bans from its first
   synthesis, at a measured 6.3 um2 (0.2%) of cell area (specification,
   section on closure).
@@ -123,38 +159,40 @@ Open items and known weaknesses:
 Release 1.1 is the kit update's partition (`view_engine_eco`) under the top
 after the functional ECO (`palani_bp_outputs_eco`), with figures of the clean
 runs at 813dff7 and 81ba8e6 and of the run record *Power of release 1.1*.
-Release 1.2 is the build with the SRAM gates' test enable tied low, signed off
-whole at 76f9532 (run record *Release 1.2 SRAM clock enables*, section "Test
-enable of the SRAM gates"). Release 1.0's
-figures are in `doc/releases.rst`. Sign-off figures are from whole `signoff
+Release 1.3 is release 1.2's partition under the top built again with the
+mended crossings and the new shift constraints, signed off whole at 8f803aa
+(run record *Release 1.3 register crossings and scan_en timing*, which also
+gives release 1.2's top figures). Release 1.0's figures are in
+`doc/releases.rst`. Sign-off figures are from whole `signoff
 run` executions, and slack is the worst over every mode and corner that
 sign-off times.
 
-| target | limit or goal | 1.1 view_engine | 1.1 palani_bp | 1.2 view_engine | 1.2 palani_bp | source |
+| target | limit or goal | 1.1 view_engine | 1.1 palani_bp | 1.3 view_engine (1.2's) | 1.3 palani_bp | source |
 |---|---|---|---|---|---|---|
-| clock `clk_core` 0.9375 ns (1.0667 GHz): sign-off setup / hold | no negative slack | +31.2 / +10.1 ps | +38.5 / +12.0 ps | +56.5 / +8.2 ps | +29.2 / +12.3 ps | whole sign-off runs |
-| flat timing across both levels: func setup SS / hold FF, shift setup | no negative slack | | +20.9 / +10.8 ps, +748.6 ps | | +20.1 / +12.9 ps, +736.3 ps | `make DESIGN=palani_bp flat-timing` (1.2: `lp-flat-timing`) |
-| power on the workload (TT) | 1.2: partition at most 43.7 mW | 48.59 mW | 237.52 mW | 29.69 mW | 146.96 mW | sign-off power |
-| top's own power (whole top less four partitions) | 1.2: at most 38.8 mW | | 43.17 mW | | 28.20 mW | sign-off goal formula |
-| power outside the SRAMs: clock / sequential / combinational | | 2.46 / 6.11 / 6.39 mW | 3.00 / 5.00 / 2.10 mW | 2.62 / 6.09 / 5.64 mW | 2.70 / 4.83 / 2.16 mW | sign-off power |
-| clock buffers | | 294 | 896 | 283 | 658 | `scripts/power_breakdown.py` |
-| registers below the top's clock hub at SS | aim at most 330 ps | | 365 to 389 ps (group means) | | 311 to 336 ps (group means; the SRAMs' 336 ps) | `make DESIGN=palani_bp clock-insertion` |
-| port registers' clock latency, each group's earliest and latest | 1.2 within 10 ps of 1.1 at SS and FF | | 183.5 to 540.0 ps at SS by group, see `doc/interface.rst` | | within 10 ps of 1.1 in every group but the latest `load_ready` register, +13.6 ps at SS and +11.2 ps at FF (`doc/integration.rst`) | `make DESIGN=palani_bp port-clocks` |
-| hold delay cells | aim 1,000 in the partition, 1,500 at the top | 1,916 | 2,197 | 943 | 1,247 | `scripts/hold_classes.tcl` |
+| clock `clk_core` 0.9375 ns (1.0667 GHz): sign-off setup / hold | no negative slack | +31.2 / +10.1 ps | +38.5 / +12.0 ps | +56.5 / +8.2 ps | +31.0 / +10.6 ps | whole sign-off runs |
+| shift mode, `scan_en` timed (1.3): sign-off setup / hold | no negative slack | | | | +751.6 / +10.6 ps | whole sign-off run |
+| flat timing across both levels: func setup SS / hold FF, shift setup | no negative slack | | +20.9 / +10.8 ps, +748.6 ps | | +20.1 / +8.4 ps, +749.0 ps | `make DESIGN=palani_bp flat-timing` (1.3: `lp-flat-timing`) |
+| power on the workload (TT) | partition at most 43.7 mW | 48.59 mW | 237.52 mW | 29.69 mW | 146.71 mW | sign-off power |
+| top's own power (whole top less four partitions) | at most 38.8 mW | | 43.17 mW | | 27.95 mW | sign-off goal formula |
+| power outside the SRAMs: clock / sequential / combinational | | 2.46 / 6.11 / 6.39 mW | 3.00 / 5.00 / 2.10 mW | 2.62 / 6.09 / 5.64 mW | 2.57 / 4.89 / 1.99 mW | sign-off power |
+| clock buffers | | 294 | 896 | 283 | not counted for 1.3 (1.2: 658) | `scripts/power_breakdown.py` |
+| registers below the top's clock hub at SS | aim at most 330 ps | | 365 to 389 ps (group means) | | 272 to 294 ps (group means; the SRAMs' 294 ps) | `make DESIGN=palani_bp lp-clock-insertion` |
+| port registers' clock latency, each group's earliest and latest | within 10 ps of 1.1 at SS and FF | | 183.5 to 540.0 ps at SS by group, see `doc/interface.rst` | | within 10 ps of 1.1 in every group but the voxel stream's latest register, 12.0 ps earlier at FF (`doc/integration.rst`) | `make DESIGN=palani_bp lp-port-clocks` |
+| hold delay cells | aim 1,000 in the partition, 1,500 at the top | 1,916 | 2,197 | 943 | 1,396 | flow report |
 | static drop, VDD / VSS | 2.5% a rail: 0.5% partition, 2.0% top | 0.33% / 0.24% | 1.64% / 1.19% | 0.19% (worse rail) | 1.00% (worse rail) | sign-off ir |
-| SLVT share of standard cells | at most 32% at each level | 6.3% | 10.5% | 4.1% | 6.8% | `make slvt` |
-| banned cells of the kit update | 0 | 0 | 0 | 0 | 0 | `make report`, each 1.2 stage's save |
-| cells at synthesis | planned 26,000 / 14,000 (first estimate) | 26,473 | 20,365 | 26,383 | 20,513 | sign-off figures |
-| standard cells placed and routed | | 33,840 | 28,514 | 31,240 | 30,607 | flow reports |
+| SLVT share of standard cells | at most 32% at each level | 6.3% | 10.5% | 4.1% | 6.4% | `make slvt` |
+| banned cells of the kit update | 0 | 0 | 0 | 0 | 0 | `make report`, each stage's save |
+| cells at synthesis | planned 26,000 / 14,000 (first estimate) | 26,473 | 20,365 | 26,383 | 20,464 | sign-off figures |
+| standard cells placed and routed | | 33,840 | 28,514 | 31,240 | 28,593 | flow reports |
 | voxel-view updates a cycle | at least 1.267 | | 2.0 | | 2.0 | bench workload run, sign-off figures |
 | pass efficiency | at least 0.95 | | 1.0 | | 1.0 | sign-off figures |
 | engine latency | at most 34 cycles | 30 | | 30 | | `bp_pkg` |
 | die | outline frozen at RTL freeze | 97.254 x 135.270 um | 379.674 x 292.140 um | same | same | sign-off goals, floorplan comparison |
 | footprint and pins against 1.1 | unchanged | | | 0 differences | 0 differences | `lp-floorplan-compare`, `lp-lef-compare` |
-| core utilization | 52% at the start, at most 70% finished | 58.3% finished | 57.3% with the macros | 55.5% finished | 57.3% with the macros | floorplan checks, flow reports |
+| core utilization | 52% at the start, at most 70% finished | 58.3% finished | 57.3% with the macros | 55.5% finished | 57.2% with the macros | floorplan checks, flow reports |
 | channels between partitions | at most 12 um | | 11.88 to 11.97 um | | 11.88 to 11.97 um | floorplan checks |
 | scan chains, shift simulation | 4 / 21 | pass, 4 chains of 1,142 to 1,143 | pass, 21 chains through the gates | pass | pass, 21 chains through the gates | `make scan-shift` |
-| equivalence of the final netlist with the RTL | proved | | proved | proved | proved | `make final-equivalence` (1.2) |
+| equivalence of the final netlist with the RTL | proved | | proved | proved | proved | `make final-equivalence` |
 
 ## Building
 
@@ -166,7 +204,7 @@ target, and a stage runs again only when the content of its inputs changes.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design descriptions, bench, coverage and mutants of the release 1.2 RTL, the planted SRAM gate faults and the stale read data run with poisoned SRAM models; the bench of the 1.1 and frozen RTL and 1.1's four-state run; both levels through placement with the floorplan checks, equivalence and early sign-off; the release 1.2 partition through placement with the SRAM gate check and its planted faults, its comparison against the 1.1 floorplan and that comparison's planted faults, equivalence and early sign-off |
+| `make ci` | the test command: lock, design descriptions, bench, coverage and mutants of the release 1.3 RTL, the planted SRAM gate faults and the stale read data run with poisoned SRAM models; the bench of the 1.1 and frozen RTL and 1.1's four-state run; both levels through placement with the floorplan checks, equivalence and early sign-off; the release 1.2 partition through placement with the SRAM gate check and its planted faults, its comparison against the 1.1 floorplan and that comparison's planted faults, equivalence and early sign-off |
 | `make DESIGN=view_engine gds views` | the partition from RTL to GDS and its timing views for the top |
 | `make DESIGN=palani_bp gds` | the top from RTL to GDS, on the partition's views |
 | `make DESIGN=palani_bp report STAGE=8_final` | slack, area, SLVT share, banned cells and drop estimate of a stage |
@@ -177,11 +215,11 @@ target, and a stage runs again only when the content of its inputs changes.
 | `make eco-outputs-signoff` | that ECO with its target check, floorplan check, equivalence, scan shift, four-state runs, flat timing and a whole sign-off run |
 | `make DESIGN=view_engine scan-shift` | a shift through every scan chain of the final netlist |
 | `scripts/run_bench.sh` | the eleven testbench runs on the RTL |
-| `make signoff` | both levels from RTL to GDS with every own check and a recorded whole sign-off run each, then the kit update by ECO at both levels with the same, then the functional ECO at the outputs with the same, then release 1.2 (`make lp-signoff`), then `make handoff` |
+| `make signoff` | both levels from RTL to GDS with every own check and a recorded whole sign-off run each, then the kit update by ECO at both levels with the same, then the functional ECO at the outputs with the same, then release 1.3 (`make lp-signoff`), then `make handoff` |
 | `make kit` | the kit update applied to a copy of the installed platform in `build/kit/` |
 | `make DESIGN=view_engine eco` | the ECO of a level on its frozen database, on the updated kit, ending with the ECO's target check |
-| `make handoff` | the hand-off views of both levels on both kits in `build/handoff/` (see `doc/integration.rst`), release 1.2's in `build/handoff/lp` |
-| `make DESIGN=view_engine lp-checks` | a release 1.2 level to GDS in `build/lp` with its views, floorplan comparison against 1.1, SLVT, equivalence of the finished netlist, scan shift and the SRAM gate check (the top adds four states, flat timing and port clocks) |
+| `make handoff` | the hand-off views of both levels on both kits in `build/handoff/` (see `doc/integration.rst`), release 1.3's in `build/handoff/lp` |
+| `make DESIGN=view_engine lp-checks` | a release 1.3 level (the partition is 1.2's) to GDS in `build/lp` with its views, floorplan comparison against 1.1, SLVT, equivalence of the finished netlist, scan shift and the SRAM gate check (the top adds four states, flat timing and port clocks) |
 | `make lp-signoff` | both 1.2 levels with those checks and a whole sign-off run each, the top's after `make lp-power-formula` |
 | `signoff run signoff/view_engine.toml` | sign-off of a level (the partition first, since the top reads its views); `signoff/*_eco.toml` for the ECO'd levels |
 
