@@ -18,11 +18,11 @@ $(ECO_RTL_DIR)/patched: $(ECO_RTL_DIR)/sources.stamp
 	@patch -s -d $(ECO_RTL_DIR) -p1 -F 0 -r - < $(ECO_RTL_PATCH)
 	@touch $@
 
-# Release 1.3's RTL: release 1.1's patched copy with the SRAM clock enables of 1.2 and then the
-# register crossings' reset handling applied after it, under the same rules, in a folder of its own
-# so that 1.0 and 1.1 read nothing of it
+# Release 1.4's RTL: release 1.1's patched copy with the SRAM clock enables of 1.2, the register
+# crossings' reset handling of 1.3 and the configuration sender's reset edge of 1.4 applied after it,
+# in that order and under the same rules, in a folder of its own so that 1.0 and 1.1 read nothing of it
 LP_RTL_DIR ?= build/lp_rtl/src
-LP_RTL_PATCH := eco/sram_clock_enable.patch eco/register_crossings.patch
+LP_RTL_PATCH := eco/sram_clock_enable.patch eco/register_crossings.patch eco/crossing_reset_edge.patch
 
 .PHONY: lp-rtl
 lp-rtl: $(LP_RTL_DIR)/patched
