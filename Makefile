@@ -285,7 +285,8 @@ include flow/lp.mk
 include flow/measure.mk
 
 # hand-off views of both levels on both kits, each set in build/handoff/KIT/DESIGN with a
-# manifest: GDS, DEF, LEF, netlist, Liberty at SS, TT and FF, SPEF and the SDC of each mode.
+# manifest: GDS, DEF, LEF, netlist, Liberty at SS, TT and FF, SPEF and the SDC of each mode, as
+# the configuration's sign-off reads it.
 # The top after the functional ECO is in build/handoff/outputs, and takes the partition of
 # build/handoff/updated
 .PHONY: handoff
@@ -296,13 +297,13 @@ handoff:
 	$(MAKE) DESIGN=palani_bp eco
 	$(MAKE) eco-outputs
 	python3 scripts/handoff.py --design view_engine --build build/view_engine --kit $(KIT_SOURCE) \
-	  --out $(HANDOFF)/installed/view_engine
+	  --signoff signoff/view_engine.toml --out $(HANDOFF)/installed/view_engine
 	python3 scripts/handoff.py --design palani_bp --build build/palani_bp --kit $(KIT_SOURCE) \
-	  --out $(HANDOFF)/installed/palani_bp
+	  --signoff signoff/palani_bp.toml --out $(HANDOFF)/installed/palani_bp
 	python3 scripts/handoff.py --design view_engine --build build/eco/view_engine --kit $(KIT_DIR) \
-	  --out $(HANDOFF)/updated/view_engine
+	  --signoff signoff/view_engine_eco.toml --out $(HANDOFF)/updated/view_engine
 	python3 scripts/handoff.py --design palani_bp --build build/eco/palani_bp --kit $(KIT_DIR) \
-	  --out $(HANDOFF)/updated/palani_bp
+	  --signoff signoff/palani_bp_eco.toml --out $(HANDOFF)/updated/palani_bp
 	python3 scripts/handoff.py --design palani_bp --build $(OUTPUTS_ECO_BUILD) --kit $(KIT_DIR) \
-	  --out $(HANDOFF)/outputs/palani_bp
+	  --signoff signoff/palani_bp_outputs_eco.toml --out $(HANDOFF)/outputs/palani_bp
 	$(MAKE) lp-handoff

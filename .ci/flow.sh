@@ -55,6 +55,9 @@ make DESIGN=view_engine THREADS=$threads lp-equivalence
 make DESIGN=view_engine THREADS=$threads views
 # the hand-off script refuses a set without a view
 tests/cases/handoff_missing.sh build/view_engine view_engine
+# the hand-off carries each mode's SDC as the sign-off configuration names it, and refuses a
+# configuration whose mode names a missing SDC or none
+tests/cases/handoff_modes.sh view_engine
 
 # top: placement, floorplan and scan check, equivalence, early sign-off
 make DESIGN=palani_bp THREADS=$threads place

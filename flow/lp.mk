@@ -40,14 +40,15 @@ lp-checks: lp-prepare
 	  $(if $(SYNTH_BLACKBOXES),$(LP_TOP_CHECKS))
 	python3 scripts/check_sram_gates.py build/lp/$(DESIGN)/8_final.v --expect $(SRAM_GATES_$(DESIGN))
 
-# the 1.2 views of both levels in build/handoff/lp
+# the views of both levels of release 1.4 in build/handoff/lp, with the SDC that their sign-off
+# configurations read
 lp-handoff:
 	$(MAKE) DESIGN=view_engine lp-gds lp-views lp-report STAGE=8_final
 	$(MAKE) DESIGN=palani_bp lp-gds lp-views lp-report STAGE=8_final
 	python3 scripts/handoff.py --design view_engine --build build/lp/view_engine --kit $(KIT_DIR) \
-	  --out build/handoff/lp/view_engine
+	  --signoff signoff/view_engine_lp.toml --out build/handoff/lp/view_engine
 	python3 scripts/handoff.py --design palani_bp --build build/lp/palani_bp --kit $(KIT_DIR) \
-	  --out build/handoff/lp/palani_bp
+	  --signoff signoff/palani_bp_lp.toml --out build/handoff/lp/palani_bp
 
 ifeq ($(LP),1)
 

@@ -11,6 +11,7 @@ for file in 8_final.gds 8_final.def 8_final.v; do cp "$build/$file" "$scratch/bu
 cp "$build/views/$design.lef" "$build/views/${design}_ss.lib" "$build/views/${design}_tt.lib" "$scratch/build/views/"
 cp "$build/reports/8_final.func.spef" "$scratch/build/reports/"
 if python3 scripts/handoff.py --design "$design" --build "$scratch/build" --kit "$scratch/kit" \
+  --signoff "signoff/$design.toml" \
   --out "$scratch/out" 2> "$scratch/err"; then
   echo "handoff_missing: the hand-off script accepted a set without the FF timing view"
   exit 1
