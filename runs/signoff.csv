@@ -45,23 +45,23 @@ palani_bp_lp,bench_first_voxel_cycles,52
 palani_bp_lp,bench_steady_end_ns,32472.2
 palani_bp_lp,bench_steady_start_ns,9419.86
 palani_bp_lp,bench_updates_per_cycle,2
-palani_bp_lp,cell_area_um2,4377.03
+palani_bp_lp,cell_area_um2,4359.08
 palani_bp_lp,core_area_um2,109472
 palani_bp_lp,die_area_um2,110918
 palani_bp_lp,excepted_endpoints,362
 palani_bp_lp,exceptions,15
-palani_bp_lp,hold_slack_ns,0.010611
+palani_bp_lp,hold_slack_ns,0.014754
 palani_bp_lp,max_delays_ns,0.9375
 palani_bp_lp,multicycles,3
 palani_bp_lp,pass_efficiency,1
 palani_bp_lp,period_ns,0.9375
-palani_bp_lp,power_mw,146.709
-palani_bp_lp,setup_slack_ns,0.030963
-palani_bp_lp,synth_cells,20464
+palani_bp_lp,power_mw,146.79
+palani_bp_lp,setup_slack_ns,0.030075
+palani_bp_lp,synth_cells,20485
 palani_bp_lp,timed_endpoints,37357
-palani_bp_lp,top_own_power_mw,27.9488
-palani_bp_lp,whole_top_power_mw,146.709
-palani_bp_lp,wire_length_um,423364
+palani_bp_lp,top_own_power_mw,28.0304
+palani_bp_lp,whole_top_power_mw,146.79
+palani_bp_lp,wire_length_um,438113
 palani_bp_outputs_eco,bench_cycles,35186
 palani_bp_outputs_eco,bench_cycles_per_voxel,2
 palani_bp_outputs_eco,bench_first_voxel_cycles,52
