@@ -536,3 +536,27 @@ requirements and the specification. Findings that no run covers yet say so in th
        ``clk_core``'s period. The partitions' views have no arc for their ``scan_en`` pin, so
        only flat timing checks it into them.
      - sign-off's shift mode at SS and FF, flat timing in shift mode
+   * - R40 A ring reset just after a core reset hands the core the ``CONFIG`` of before it
+     - With ``CONFIG`` out_shift 3 held before a core reset of 600 cycles, out_shift 5 written in
+       it, and ``rst_ring_n`` alone asserted 20 ns before ``rst_core_n`` rose, taking effect
+       3.9 ns after the core's synchronized reset ended, the first tile after the core reset came
+       out shifted by 3. The core's receiver had acknowledged, without
+       a capture, the request pending through its reset; the ring reset then forced the request
+       low before the sender had answered, and the receiver took that fall as a transfer of the
+       bundle that the sender had taken before the core reset.
+     - serious
+     - Release 1.4 (``eco/crossing_reset_edge.patch``). A configuration sender that its own
+       reset finds with the request high takes its bundle at the edge where the request falls,
+       so that the receiver captures the ``CONFIG`` that the ring held when its reset took
+       effect. The status sender, which never forces its request, is unchanged.
+     - testbench run ``reset_overlap`` (17 ring resets from 30 ns before to 50 ns after the
+       core reset's release), failing on release 1.3's RTL, and in the sign-off list as part of
+       ``ring_reset``
+   * - R41 The top's hand-off carried the shift constraints of release 1.2
+     - ``make lp-handoff`` took each level's SDC by file name, ``constraints/DESIGN.MODE.sdc``,
+       so the 1.3 top's hand-off held ``constraints/palani_bp.shift.sdc``, which holds
+       ``scan_en`` at 1, where its sign-off reads ``constraints/palani_bp.lp.shift.sdc``.
+     - serious
+     - The hand-off script takes each mode's SDC from the level's sign-off configuration, for
+       every configuration that ``make handoff`` gathers.
+     - ``tests/cases/handoff_modes.sh`` in CI; ``make lp-handoff`` on release 1.4

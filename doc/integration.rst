@@ -154,7 +154,7 @@ over the monitor.
 Hand-off views
 --------------
 
-``make handoff`` gathers four sets, each in its own folder of ``build/handoff/`` with a
+``make handoff`` gathers the sets below, each in its own folder of ``build/handoff/`` with a
 ``MANIFEST.tsv`` that lists every file with its role, size, SHA-256 digest and source in the
 build. ``scripts/handoff.py`` writes them and stops on a missing or empty view.
 
@@ -179,9 +179,15 @@ build. ``scripts/handoff.py`` writes them and stops on a missing or empty view.
    * - ``outputs/palani_bp``
      - the top after the functional ECO at its outputs, on the ECO'd partition (release 1.1)
      - ASAP7 with the kit update
+   * - ``lp/view_engine``
+     - the partition of release 1.2, which releases 1.3 and 1.4 keep (``make lp-handoff``)
+     - ASAP7 with the kit update
+   * - ``lp/palani_bp``
+     - the top of release 1.4, on that partition (``make lp-handoff``)
+     - ASAP7 with the kit update
 
-From release 1.1 the chip is to take ``outputs/palani_bp`` with ``updated/view_engine``. Each
-set holds:
+The chip is to take ``lp/palani_bp`` with ``lp/view_engine`` (release 1.1: ``outputs/palani_bp``
+with ``updated/view_engine``). Each set holds:
 
 .. list-table::
    :header-rows: 1
@@ -214,8 +220,9 @@ set holds:
        set of extraction rules, which serves the slow and the fast corner
    * - SDC
      - ``DESIGN.func.sdc``, ``DESIGN.shift.sdc``
-     - the level's constraints in each mode. They source the sign-off machine's
-       ``sdc.tcl`` for the budget helpers
+     - the level's constraints in each mode, each the file that the level's sign-off
+       configuration reads for that mode (the manifest names it). They source the sign-off
+       machine's ``sdc.tcl`` for the budget helpers
 
 The partition: view_engine
 --------------------------
@@ -424,8 +431,7 @@ Release 1.3
 
 Release 1.3 changes the top of release 1.2 in two ways, laid out once from synthesis (run record
 *Release 1.3 register crossings and scan_en timing*). The partition is release 1.2's, and its
-views are unchanged. The top's views are in ``build/handoff/lp/palani_bp`` (``make lp-handoff``)
-and replace release 1.2's.
+views are unchanged. Release 1.4's top replaces its views (section "Release 1.4").
 
 * Register crossings. After a reset of one side, the receiving side's copy holds its reset
   value until it captures a bundle that the sender took after that reset. A ``CONFIG`` written
@@ -453,3 +459,39 @@ and replace release 1.2's.
 * Timing. Sign-off passes in both modes: functional setup +31.0 ps and hold +10.6 ps, shift setup
   +751.6 ps with ``scan_en`` timed. Flat timing across the hierarchy gives +20.1 ps setup and
   +8.4 ps hold in functional mode, and +749.0 ps and +10.8 ps in shift mode.
+
+
+Release 1.4
+-----------
+
+Release 1.4 changes the top of release 1.3 once more, laid out again from synthesis (run record
+*Release 1.4 configuration sender's reset edge*), and mends the hand-off's SDC. The partition is
+release 1.2's, and its views are unchanged. The top's views are in ``build/handoff/lp/palani_bp``
+(``make lp-handoff``) and replace release 1.3's.
+
+* Register crossings. A ring reset that finds the configuration sender's request high makes it
+  fall, and the sender now takes its bundle at that edge, so that the core captures there the
+  ``CONFIG`` that the ring held when its reset took effect. In releases 1.0 to 1.3 a ring reset
+  that took effect just after a core reset ended could hand the first tile the ``CONFIG`` of
+  before the core reset (design review R40). When the two resets come close together, the first
+  tile runs as *Interface and behaviour*, section "Register crossings", states.
+* SDC. The hand-off carries, for each mode, the file that the level's sign-off configuration
+  reads, and the manifest names it: the top's ``palani_bp.shift.sdc`` is
+  ``constraints/palani_bp.lp.shift.sdc``, which times ``scan_en``. Release 1.3's hand-off folder
+  carried release 1.2's shift constraints under that name, which hold ``scan_en`` at 1 (R41);
+  take the SDC from release 1.4's. The functional constraints are those of release 1.2.
+* LEF. Outline, pins and class are those of release 1.1 (``make DESIGN=palani_bp
+  lp-lef-compare``: 0 differences), and the floorplan comparison holds every pin, SRAM,
+  partition, keep-out and channel in place.
+* Liberty, netlist, SPEF and GDS are new, and so is the chains' flop order: scan patterns must be
+  made again from the new netlist.
+* Clock insertion at the ports (``make DESIGN=palani_bp lp-port-clocks``, routed and extracted).
+  Every group's earliest and latest register is within 10 ps of release 1.1 at SS and FF; the
+  furthest are the ``ring_out`` registers, 9.3 ps earlier at SS. The mean over the port registers
+  is -4.9 ps (SS) and +1.9 ps (FF) from 1.1 on ``clk_core`` and -8.3 and -1.0 ps on ``clk_ring``.
+  The final stage gives ``clk_core``'s trunk delay cell the SLVT threshold for this.
+* Power on the workload at TT, by sign-off: 146.79 mW for the whole top, of which
+  28.03 mW is the top's own, against the goal of 38.8 mW. The static drop is 1.00%.
+* Timing. Sign-off passes in both modes: functional setup +30.1 ps and hold +14.8 ps, shift setup
+  +737.5 ps with ``scan_en`` timed. Flat timing across the hierarchy gives +20.1 ps setup and
+  +12.9 ps hold in functional mode, and +738.2 ps and +12.9 ps in shift mode.

@@ -48,10 +48,11 @@ A ring reset alone does the following.
 * The ring node forwards every byte and decrements the hop count of every
   frame, but executes and counts nothing until it has seen one idle cycle on
   ``ring_in_valid`` after the reset has ended (see `Ring node`_).
-* The ring registers return to their defaults. The core keeps its copy of
-  the configuration while the ring is in reset and receives the defaults
-  within one round trip after the reset ends. A tile that is running keeps
-  the configuration sampled at its start.
+* The ring registers return to their defaults. While the ring is in reset
+  the core keeps its copy of the configuration, or takes the ``CONFIG`` that
+  the ring held when its reset took effect (see `Register crossings`_), and
+  it receives the defaults within one round trip after the reset ends. A
+  tile that is running keeps the configuration sampled at its start.
 * The ring's copy of ``STATUS``, ``TILES_DONE`` and ``OUTSIDE_COUNT`` returns
   to the defaults. Its first capture after the reset comes at most two round
   trips after the reset ends and holds values that the core held after the
@@ -107,12 +108,11 @@ routed top (``make DESIGN=palani_bp port-clocks``).
      - 184.8 to 185.4
      - 95.7 to 96.3
 
-In release 1.3 the mean latency over each clock's port registers, and the
+In release 1.4 the mean latency over each clock's port registers, and the
 earliest and latest register of every group, are within 10 ps of release
-1.1's at SS and at FF, except the latest register of the voxel stream
-(``vox_ready``, ``vox_valid``, ``vox_last`` and ``vox_data``), which is
-12.0 ps earlier at FF. A chip that takes the 1.3 views in place of 1.1's
-keeps its clock tree and re-times its fabric paths with the new views.
+1.1's at SS and at FF; the furthest are the ``ring_out`` registers, 9.3 ps
+earlier at SS. A chip that takes the 1.4 views in place of 1.1's keeps its
+clock tree and re-times its fabric paths with the new views.
 
 Top-level ports
 ---------------
@@ -501,10 +501,26 @@ while its own side is in reset. It acknowledges the first request after the
 reset without taking the bundle, and takes the bundle of the next request.
 The status sender keeps transferring while the core is in reset, with the
 core registers at their reset values. The configuration sender stops while
-the ring is in reset. The core can then still capture the last bundle that
-the ring sent before its reset, but nothing newer until the ring's reset has
-ended. A core released while the ring is in reset starts no tile until its
-first capture, about one round trip after the ring's reset ends.
+the ring is in reset, with its request low. A ring reset that finds the
+request high makes it fall, which the core takes as a transfer, and the
+sender takes its bundle at that edge. While the ring is in reset the core
+can therefore still capture the last bundle that the sender took, which holds
+the ``CONFIG`` of the sender's last transfer or of the edge where its reset
+took effect, and nothing newer until the ring's reset has ended.
+
+When the two resets come close together, the first tile after a core reset
+runs as follows. If the ring's reset takes effect after the core's reset has
+ended, the tile runs with the ``CONFIG`` that the ring held at some moment
+from the end of the core's reset to one round trip after it, or to the moment
+the ring's reset takes effect if that comes first. A core whose reset ends
+more than three ``clk_core`` cycles after the ring's reset has taken effect
+captures nothing while the ring is in reset: it starts no tile until its
+first capture, about one round trip after the ring's reset ends, which
+brings the ``CONFIG`` that the ring holds then (the default unless written
+since). Within those three cycles either of the two may come: the ``CONFIG``
+that the ring held when its reset took effect, or the one after the ring's
+reset. After a core reset longer than one round trip, no tile runs with a
+``CONFIG`` that a ring write had replaced before the core's reset ended.
 
 Engine arithmetic
 -----------------

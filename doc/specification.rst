@@ -654,9 +654,17 @@ judges it. The scan pins are left out of that choice, since they shift at
 
 The trunk from the port to the hub carries the clock insertion that the chip
 sees (see *Interface and behaviour*, section "Clock insertion at the ports",
-for release 1.3's figures). The trunk holds the mean latency of each clock's
-port registers within 10 ps of release 1.1's at SS and at FF. Every register
-shares it, so paths between registers pay no derate for the difference.
+for the figures of the release). The trunk holds the mean latency of each
+clock's port registers within 10 ps of release 1.1's at SS and at FF. The
+top's registers all share it, so paths between them pay no derate for the
+difference; each partition's driver takes the clock from the trunk ahead of
+its delay cells or from the hub behind them, as the tree stage chooses for
+the partition's boundary paths. The tree stage sets the trunk's delay cells
+on the placement estimate, a whole cell at a time. The top's final stage then
+measures the port registers on the routed and extracted layout and gives
+each trunk delay cell the threshold voltage (same footprint and pins, so no
+wire changes) that brings the earliest and latest register of every port
+group, and each clock's mean, nearest release 1.1's.
 
 The partition's tree is built the same way around its own eight gates (the
 view parameter beats), from its ``clk_core`` pin.

@@ -37,3 +37,24 @@ port. In this ECO they are added to the routed top by ``flow/eco_outputs/outputs
 gate per bit ahead of the port's buffer with ``scan_en`` as its enable. Chains 0 to 4 end in the
 top, and chains 5 to 20 end in the partitions, whose ``scan_out`` pins feed the top's ports
 through these gates.
+
+Releases 1.2 to 1.4
+-------------------
+
+``make lp-rtl`` copies ``rtl/`` and ``tb/`` to ``build/lp_rtl/src`` and applies, without fuzz and
+in this order, ``outputs.patch`` and the three patches below, again whenever the content of a
+patch or of those sources changes. The design descriptions ``designs/view_engine_lp.json`` and
+``designs/palani_bp_lp.json`` take the changed files from that copy. Each patch begins with a
+paragraph that says what it changes.
+
+* ``sram_clock_enable.patch`` (release 1.2): a clock gate in each SRAM wrapper, so that an idle
+  SRAM gets no clock edge.
+* ``register_crossings.patch`` (release 1.3): each receiver of the register crossings holds its
+  acknowledge at 0 in its own reset and takes no bundle from the first request after it, and the
+  status sender keeps transferring through a core reset.
+* ``crossing_reset_edge.patch`` (release 1.4): the configuration sender takes its bundle at the
+  edge where its own reset makes a high request fall, so that the core never captures there a
+  bundle taken before.
+
+Both levels of release 1.4 are built from this copy; the partition's netlist and layout are
+those of release 1.2, since none of its files changes.
