@@ -6,7 +6,7 @@ export TMPDIR=/tmp
 threads=${CI_THREADS:-8}
 
 # function: lock, descriptions, bench, coverage and mutants of the RTL as it now stands, which is
-# release 1.3's patched copy with the SRAM clock gates and the register crossings' reset handling.
+# release 1.4's patched copy with the SRAM clock gates and the register crossings' reset handling.
 # Its configuration reads the kit update's Liberty
 make THREADS=$threads kit
 make eco-rtl

@@ -433,6 +433,11 @@ Records
        fail on release 1.2's RTL, ``scan_en`` timed in shift mode, the repair constraints' first
        two tries, the M3 corner marker at a partition's edge and its keep-out in the final stage,
        SIGNOFF PASS at 03c3c44's sources, and the before-and-after table against 1.2
+   * - ``lp_reset_edge.rst``
+     - release 1.4's top: the configuration sender's reset edge and the run ``reset_overlap``
+       that fails on release 1.3's RTL, the hand-off's SDC, the port insertion of the first
+       build and the trunk trim in the final stage, SIGNOFF PASS at e8d59b8's sources, and the
+       before-and-after table against 1.3
    * - ``lp_sram_gating.rst``
      - release 1.2 with the SRAM clock gates: planted gate faults, power by group, by SRAM and
        by copy before and after at each level, the SRAM gates in the trees, flat timing, port
