@@ -69,6 +69,21 @@ changed them.
      - every configuration that the two 1.2 levels read built on an empty build
        folder in a clone beside the lock at 97dc6b1, with both levels' own
        checks (51 min), then the release runs at d8cb792
+   * - 1.4
+     - ``135b384``, with its run records in the commits after it
+     - The 1.3 top built again from synthesis with the configuration sender
+       taking its bundle at the edge where a ring reset makes its request fall
+       (``eco/crossing_reset_edge.patch``), and the trunk delay cells' threshold
+       voltage trimmed on the routed top to hold the port insertion to 1.1's.
+       The hand-off carries each mode's SDC as sign-off reads it. The partition
+       is 1.2's.
+     - SIGNOFF PASS for ``view_engine_lp`` and ``palani_bp_lp`` from release runs
+       (``--release``) on the clean build. The five earlier configurations are
+       unchanged, and their release runs are those of 1.2
+     - every configuration that the two 1.2 levels read built on an empty build
+       folder in a clone beside the lock, with both levels' own checks (47 min
+       30 s), begun at 3231e94 and brought to e8d59b8 before the 1.4 top's
+       stages ran; then the release runs and ``make lp-handoff`` at 135b384
 
 Between 813dff7 and 1ba1c77 only run records and the four-state run on the
 routed netlists changed, which ``make signoff`` does not run. The commits up to
@@ -100,6 +115,18 @@ not a whole ``make signoff``, and its netlists and DEFs equal those of the
 working build that was signed off whole (same digests). The top's GDS files
 have the same length and differ in 1,944 bytes, of which the first are the
 library's time stamps; the rest were not traced.
+
+Release 1.4's clean build covers the two 1.2 levels and what they read, as
+1.3's did, and its netlists and DEFs equal those of the working build that was
+signed off whole. The top's final stage, the only built input that changed
+while the clean build ran, ran there at e8d59b8.
+
+Release 1.3 carries the fault of design review R40: a ring reset that takes
+effect just after a core reset ends can hand the first tile after that reset
+the ``CONFIG`` of before it. Releases 1.0 to 1.2 can do so with or without a
+ring reset (R38). Release 1.3's hand-off folder carries release 1.2's shift
+constraints, which hold ``scan_en`` at 1, in place of the shift constraints
+that its sign-off read (R41). Release 1.4 mends both.
 
 Figures of releases 1.0 and 1.1
 -------------------------------

@@ -72,6 +72,28 @@ there gave SIGNOFF PASS with the lock and the record compared
 ran at 1.3; the five earlier configurations are unchanged and keep 1.2's
 release runs.
 
+Release 1.4 changes the 1.3 top once more, laid out again from synthesis (run
+record *Release 1.4 configuration sender's reset edge*). Its RTL
+(`eco/crossing_reset_edge.patch`, after 1.3's patch) makes the configuration
+sender take its bundle at the edge where a ring reset makes its request fall,
+so that a ring reset just after a core reset no longer gives the first tile
+the `CONFIG` of before the core reset (design review R40); release 1.3
+carries that fault, and 1.0 to 1.2 the wider one of R38. The hand-off now
+carries each mode's SDC as the level's sign-off configuration reads it (R41):
+release 1.3's carried release 1.2's shift constraints. The top's final stage
+now trims its trunk delay cells' threshold voltage on the routed top, which
+holds the port registers' clock insertion within 10 ps of 1.1's. The
+partition is 1.2's. The top gives SIGNOFF PASS in a whole run at e8d59b8's
+sources (record in 135b384): own power 28.03 mW against 38.8 mW, setup
++30.1 ps, hold +14.8 ps, shift setup +737.5 ps. Release 1.4 is commit
+135b384: every configuration that the two 1.2 levels read was built on an
+empty build folder in a clone beside the specification's lock, with both
+levels' own checks, and release runs of `view_engine_lp` and `palani_bp_lp`
+there gave SIGNOFF PASS with the lock and the record compared; `make
+lp-handoff` ran there too (`runs/signoff/release.txt`, `doc/releases.rst`).
+As for 1.3, no whole `make signoff` ran; the five earlier configurations keep
+1.2's release runs.
+
 Releases are named by commit (`doc/releases.rst`), since tags do not travel
 with the branch.
 
@@ -88,28 +110,30 @@ a copy (`eco/README.rst`), so that the frozen RTL and 1.0 rebuild as they were.
 
 Open items and known weaknesses:
 
-- Hold delay cells in release 1.3: 943 in the partition (1.2's) and 1,396 at
-  the top, within the aims of 1,000 and 1,500 (1.1: 1,916 and 2,197; 1.2's
-  top 1,247).
+- Hold delay cells in release 1.4: 943 in the partition (1.2's), within the
+  aim of 1,000, and 1,504 at the top, 4 over the aim of 1,500 (1.1: 1,916 and
+  2,197; the tops of 1.2 and 1.3: 1,247 and 1,396). No attempt was made on
+  the 1.4 top, which takes no change beyond its mends and the trunk trim.
 - The partition's SRAM gates are all at the largest ICG, and the latest SRAM
   is clocked 14.8 ps after the partition's register mean at SS (design review
   R34).
-- The latest register of the voxel stream (`vox_ready`, `vox_valid`,
-  `vox_last`, `vox_data`) at the top is clocked 12.0 ps earlier than in 1.1 at
-  FF, outside the 10 ps that holds for every other group's earliest and latest
-  register and for each clock's mean (release 1.2 missed it on the latest
-  `load_ready` register instead, by 13.6 ps at SS).
-- The partitions' registers stand about 45 ps after the top's at SS, which
-  flat timing includes in the port budgets. The top's recovery reads its
-  `clk_core` inputs with 45 ps less budget for that
+- The port registers' clock insertion is within 10 ps of 1.1's on the 1.4
+  top only after the final stage's trunk trim, which swaps the threshold
+  voltage of whole trunk delay cells; its worst is 9.3 ps (the `ring_out`
+  registers, early at SS), and a build whose routed clock lands further off
+  than an SLVT or LVT cell can move would miss it (the tops of releases 1.2
+  and 1.3, without the trim, had one register 13.6 and 12.0 ps off).
+- The partitions' registers stand 28 to 42 ps after the top's at SS on the
+  1.4 top (flat timing, means of one register in 17), which flat timing
+  includes in the port budgets. The top's recovery reads its `clk_core`
+  inputs with 45 ps less budget for that
   (`constraints/palani_bp.lp.recover.sdc`); the offset is a measured figure
-  of one build, not computed by the flow.
+  of an earlier build, not computed by the flow.
 - After a reset shorter than one handshake round trip, the first capture of a
   register crossing can still hold a bundle that its sender took up to two
-  `clk_core` cycles before the reset ended, and a ring reset that takes effect
-  within a round trip after a core reset ends can meet the core's first
-  capture, of the last `CONFIG` sent before it (design review R38). The
-  testbench covers resets longer than a round trip.
+  `clk_core` cycles before the reset ended (design review R38). The testbench
+  covers resets longer than a round trip, and ring resets from 30 ns before to
+  50 ns after the end of a core reset in steps of 5 ns (R40).
 - The path from `scan_en` through each `scan_out` gate has two shift periods
   in sign-off (a multicycle path). Its proof is the tester rule in
   *Interface and behaviour*, section "Top-level ports"; no testbench run
@@ -119,19 +143,21 @@ Open items and known weaknesses:
 - Sign-off's deck reads a sample of the die (228 of the top's 1,140 windows of
   10 um). One M3 corner-to-corner marker beside a partition's edge, in the
   first 1.3 build, is routed around by the top's final stage
-  (`flow/lp/palani_bp/final.tcl`). The router sees a partition's M3 only as
-  merged boxes, so such a marker can stand in a window that the sample leaves
-  out.
+  (`flow/lp/palani_bp/final.tcl`), which keeps that keep-out in every build,
+  since the partition's corner stays there. The router sees a partition's M3
+  only as merged boxes, so such a marker can stand in a window that the
+  sample leaves out.
 - Stale SRAM read data is poisoned in RTL runs only
   (`tests/cases/stale_read_poison.py`); see `tb/pending`.
 - Clock gating inferred in synthesis saved 0.68 mW at the top and 0.10 mW in
   the partition on measurement builds of the first 1.2 build, and is not in
-  releases 1.2 and 1.3 (run records of release 1.2). It was not tried on the gated
-  build, whose goals hold with 14.0 mW (partition) and 10.9 mW (top's own, in
-  1.3) to spare, and release 1.3 takes no change beyond its two mends.
+  releases 1.2 to 1.4 (run records of release 1.2). It was not tried on the gated
+  build, whose goals hold with 14.0 mW (partition) and 10.8 mW (top's own, in
+  1.4) to spare, and releases 1.3 and 1.4 take no change beyond their mends.
 - The flow's final report (`make report`) reads the constraints before the
-  extraction, so its port budgets follow the unextracted clock. On the 1.3 top
-  it reads -2.3 ps at ss_cap, while sign-off's worst setup is +31.0 ps.
+  extraction, so its port budgets follow the unextracted clock. On the 1.4 top
+  it reads +5.9 ps at ss_cap and +22.0 ps at SS, while sign-off's worst setup
+  is +30.1 ps.
 - The top leaves out every cell that the kit update bans from its first
   synthesis, at a measured 6.3 um2 (0.2%) of cell area (specification,
   section on closure).
@@ -159,31 +185,31 @@ Open items and known weaknesses:
 Release 1.1 is the kit update's partition (`view_engine_eco`) under the top
 after the functional ECO (`palani_bp_outputs_eco`), with figures of the clean
 runs at 813dff7 and 81ba8e6 and of the run record *Power of release 1.1*.
-Release 1.3 is release 1.2's partition under the top built again with the
-mended crossings and the new shift constraints, signed off whole at 8f803aa
-(run record *Release 1.3 register crossings and scan_en timing*, which also
-gives release 1.2's top figures). Release 1.0's figures are in
+Release 1.4 is release 1.2's partition under the top built again with the
+mended configuration sender and the trunk trim, signed off whole at e8d59b8's
+sources (run record *Release 1.4 configuration sender's reset edge*, which
+also gives release 1.3's top figures). Release 1.0's figures are in
 `doc/releases.rst`. Sign-off figures are from whole `signoff
 run` executions, and slack is the worst over every mode and corner that
 sign-off times.
 
-| target | limit or goal | 1.1 view_engine | 1.1 palani_bp | 1.3 view_engine (1.2's) | 1.3 palani_bp | source |
+| target | limit or goal | 1.1 view_engine | 1.1 palani_bp | 1.4 view_engine (1.2's) | 1.4 palani_bp | source |
 |---|---|---|---|---|---|---|
-| clock `clk_core` 0.9375 ns (1.0667 GHz): sign-off setup / hold | no negative slack | +31.2 / +10.1 ps | +38.5 / +12.0 ps | +56.5 / +8.2 ps | +31.0 / +10.6 ps | whole sign-off runs |
-| shift mode, `scan_en` timed (1.3): sign-off setup / hold | no negative slack | | | | +751.6 / +10.6 ps | whole sign-off run |
-| flat timing across both levels: func setup SS / hold FF, shift setup | no negative slack | | +20.9 / +10.8 ps, +748.6 ps | | +20.1 / +8.4 ps, +749.0 ps | `make DESIGN=palani_bp flat-timing` (1.3: `lp-flat-timing`) |
-| power on the workload (TT) | partition at most 43.7 mW | 48.59 mW | 237.52 mW | 29.69 mW | 146.71 mW | sign-off power |
-| top's own power (whole top less four partitions) | at most 38.8 mW | | 43.17 mW | | 27.95 mW | sign-off goal formula |
-| power outside the SRAMs: clock / sequential / combinational | | 2.46 / 6.11 / 6.39 mW | 3.00 / 5.00 / 2.10 mW | 2.62 / 6.09 / 5.64 mW | 2.57 / 4.89 / 1.99 mW | sign-off power |
-| clock buffers | | 294 | 896 | 283 | not counted for 1.3 (1.2: 658) | `scripts/power_breakdown.py` |
-| registers below the top's clock hub at SS | aim at most 330 ps | | 365 to 389 ps (group means) | | 272 to 294 ps (group means; the SRAMs' 294 ps) | `make DESIGN=palani_bp lp-clock-insertion` |
-| port registers' clock latency, each group's earliest and latest | within 10 ps of 1.1 at SS and FF | | 183.5 to 540.0 ps at SS by group, see `doc/interface.rst` | | within 10 ps of 1.1 in every group but the voxel stream's latest register, 12.0 ps earlier at FF (`doc/integration.rst`) | `make DESIGN=palani_bp lp-port-clocks` |
-| hold delay cells | aim 1,000 in the partition, 1,500 at the top | 1,916 | 2,197 | 943 | 1,396 | flow report |
+| clock `clk_core` 0.9375 ns (1.0667 GHz): sign-off setup / hold | no negative slack | +31.2 / +10.1 ps | +38.5 / +12.0 ps | +56.5 / +8.2 ps | +30.1 / +14.8 ps | whole sign-off runs |
+| shift mode, `scan_en` timed (from 1.3): sign-off setup / hold | no negative slack | | | | +737.5 / +14.8 ps | whole sign-off run |
+| flat timing across both levels: func setup SS / hold FF, shift setup | no negative slack | | +20.9 / +10.8 ps, +748.6 ps | | +20.1 / +12.9 ps, +738.2 ps | `make DESIGN=palani_bp flat-timing` (1.4: `lp-flat-timing`) |
+| power on the workload (TT) | partition at most 43.7 mW | 48.59 mW | 237.52 mW | 29.69 mW | 146.79 mW | sign-off power |
+| top's own power (whole top less four partitions) | at most 38.8 mW | | 43.17 mW | | 28.03 mW | sign-off goal formula |
+| power outside the SRAMs: clock / sequential / combinational | | 2.46 / 6.11 / 6.39 mW | 3.00 / 5.00 / 2.10 mW | 2.62 / 6.09 / 5.64 mW | 2.66 / 4.90 / 1.96 mW | sign-off power |
+| clock buffers | | 294 | 896 | 283 | 653 | `scripts/power_breakdown.py` |
+| registers below the top's clock hub at SS | aim at most 330 ps | | 365 to 389 ps (group means) | | 312 to 328 ps (group means; the SRAMs' 328 ps) | `make DESIGN=palani_bp lp-clock-insertion` |
+| port registers' clock latency, each group's earliest and latest | within 10 ps of 1.1 at SS and FF | | 183.5 to 540.0 ps at SS by group, see `doc/interface.rst` | | within 10 ps of 1.1 in every group, worst 9.3 ps (`ring_out` at SS; `doc/integration.rst`) | `make DESIGN=palani_bp lp-port-clocks` |
+| hold delay cells | aim 1,000 in the partition, 1,500 at the top | 1,916 | 2,197 | 943 | 1,504 | flow report |
 | static drop, VDD / VSS | 2.5% a rail: 0.5% partition, 2.0% top | 0.33% / 0.24% | 1.64% / 1.19% | 0.19% (worse rail) | 1.00% (worse rail) | sign-off ir |
-| SLVT share of standard cells | at most 32% at each level | 6.3% | 10.5% | 4.1% | 6.4% | `make slvt` |
+| SLVT share of standard cells | at most 32% at each level | 6.3% | 10.5% | 4.1% | 5.9% | `make slvt` |
 | banned cells of the kit update | 0 | 0 | 0 | 0 | 0 | `make report`, each stage's save |
-| cells at synthesis | planned 26,000 / 14,000 (first estimate) | 26,473 | 20,365 | 26,383 | 20,464 | sign-off figures |
-| standard cells placed and routed | | 33,840 | 28,514 | 31,240 | 28,593 | flow reports |
+| cells at synthesis | planned 26,000 / 14,000 (first estimate) | 26,473 | 20,365 | 26,383 | 20,485 | sign-off figures |
+| standard cells placed and routed | | 33,840 | 28,514 | 31,240 | 28,524 | flow reports |
 | voxel-view updates a cycle | at least 1.267 | | 2.0 | | 2.0 | bench workload run, sign-off figures |
 | pass efficiency | at least 0.95 | | 1.0 | | 1.0 | sign-off figures |
 | engine latency | at most 34 cycles | 30 | | 30 | | `bp_pkg` |
@@ -204,7 +230,7 @@ target, and a stage runs again only when the content of its inputs changes.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design descriptions, bench, coverage and mutants of the release 1.3 RTL, the planted SRAM gate faults and the stale read data run with poisoned SRAM models; the bench of the 1.1 and frozen RTL and 1.1's four-state run; both levels through placement with the floorplan checks, equivalence and early sign-off; the release 1.2 partition through placement with the SRAM gate check and its planted faults, its comparison against the 1.1 floorplan and that comparison's planted faults, equivalence and early sign-off |
+| `make ci` | the test command: lock, design descriptions, bench, coverage and mutants of the release 1.4 RTL, the planted SRAM gate faults and the stale read data run with poisoned SRAM models; the bench of the 1.1 and frozen RTL and 1.1's four-state run; both levels through placement with the floorplan checks, equivalence and early sign-off; the release 1.2 partition through placement with the SRAM gate check and its planted faults, its comparison against the 1.1 floorplan and that comparison's planted faults, equivalence and early sign-off |
 | `make DESIGN=view_engine gds views` | the partition from RTL to GDS and its timing views for the top |
 | `make DESIGN=palani_bp gds` | the top from RTL to GDS, on the partition's views |
 | `make DESIGN=palani_bp report STAGE=8_final` | slack, area, SLVT share, banned cells and drop estimate of a stage |
@@ -215,11 +241,11 @@ target, and a stage runs again only when the content of its inputs changes.
 | `make eco-outputs-signoff` | that ECO with its target check, floorplan check, equivalence, scan shift, four-state runs, flat timing and a whole sign-off run |
 | `make DESIGN=view_engine scan-shift` | a shift through every scan chain of the final netlist |
 | `scripts/run_bench.sh` | the eleven testbench runs on the RTL |
-| `make signoff` | both levels from RTL to GDS with every own check and a recorded whole sign-off run each, then the kit update by ECO at both levels with the same, then the functional ECO at the outputs with the same, then release 1.3 (`make lp-signoff`), then `make handoff` |
+| `make signoff` | both levels from RTL to GDS with every own check and a recorded whole sign-off run each, then the kit update by ECO at both levels with the same, then the functional ECO at the outputs with the same, then release 1.4 (`make lp-signoff`), then `make handoff` |
 | `make kit` | the kit update applied to a copy of the installed platform in `build/kit/` |
 | `make DESIGN=view_engine eco` | the ECO of a level on its frozen database, on the updated kit, ending with the ECO's target check |
-| `make handoff` | the hand-off views of both levels on both kits in `build/handoff/` (see `doc/integration.rst`), release 1.3's in `build/handoff/lp` |
-| `make DESIGN=view_engine lp-checks` | a release 1.3 level (the partition is 1.2's) to GDS in `build/lp` with its views, floorplan comparison against 1.1, SLVT, equivalence of the finished netlist, scan shift and the SRAM gate check (the top adds four states, flat timing and port clocks) |
+| `make handoff` | the hand-off views of both levels on both kits in `build/handoff/` (see `doc/integration.rst`), release 1.4's in `build/handoff/lp`, each with the SDC of every mode that its sign-off configuration reads |
+| `make DESIGN=view_engine lp-checks` | a release 1.4 level (the partition is 1.2's) to GDS in `build/lp` with its views, floorplan comparison against 1.1, SLVT, equivalence of the finished netlist, scan shift and the SRAM gate check (the top adds four states, flat timing and port clocks) |
 | `make lp-signoff` | both 1.2 levels with those checks and a whole sign-off run each, the top's after `make lp-power-formula` |
 | `signoff run signoff/view_engine.toml` | sign-off of a level (the partition first, since the top reads its views); `signoff/*_eco.toml` for the ECO'd levels |
 
