@@ -513,14 +513,15 @@ runs as follows. If the ring's reset takes effect after the core's reset has
 ended, the tile runs with the ``CONFIG`` that the ring held at some moment
 from the end of the core's reset to one round trip after it, or to the moment
 the ring's reset takes effect if that comes first. A core whose reset ends
-more than three ``clk_core`` cycles after the ring's reset has taken effect
-captures nothing while the ring is in reset: it starts no tile until its
-first capture, about one round trip after the ring's reset ends, which
-brings the ``CONFIG`` that the ring holds then (the default unless written
-since). Within those three cycles either of the two may come: the ``CONFIG``
-that the ring held when its reset took effect, or the one after the ring's
-reset. After a core reset longer than one round trip, no tile runs with a
-``CONFIG`` that a ring write had replaced before the core's reset ended.
+more than one ``clk_ring`` cycle and three ``clk_core`` cycles after the
+ring's reset has taken effect captures nothing while the ring is in reset: it
+starts no tile until its first capture, about one round trip after the ring's
+reset ends, which brings the ``CONFIG`` that the ring holds then (the default
+unless written since). Within that time either of the two may come: the
+``CONFIG`` that the ring held when its reset took effect, or the one after
+the ring's reset. After a core reset longer than one round trip, no tile
+runs with a ``CONFIG`` that a ring write had replaced before the core's reset
+ended.
 
 Engine arithmetic
 -----------------
